@@ -179,22 +179,18 @@ module idetx_descq (
   end
 
   // output pair registers
-  logic out_clock;
-
-  idetx_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (refill || head_pop || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (out_clock)
-  );
-
-  always_ff @(posedge out_clock) begin
+  // They load through enables rather than a clock gate: head_pop comes late in
+  // the cycle from the reader's send and slot tests, and a clock gate is clocked
+  // ahead of its registers (clock-stage timing report, u_out_gate).
+  always_ff @(posedge clk) begin
     if (head_pop) begin
       out_word[0] <= out_valid[1] ? out_word[1] : next_word[24:0];
-    end else if (!out_valid[0]) begin
+    end else if (!out_valid[0] && (refill || !rst_n)) begin
       out_word[0] <= next_word[24:0];
     end
-    out_word[1] <= next_word[24:0];
+    if (refill || head_pop || !rst_n) begin
+      out_word[1] <= next_word[24:0];
+    end
   end
 
   assign head_valid  = out_valid[0];

@@ -84,6 +84,7 @@ module idetx_ll_tx (
   logic         merge_next;
   logic         send_last;
   logic         credit_ok;
+  logic         beat_ready;
   logic         send;
   logic [1:0]   freed;
   logic [9:0]   outstanding;
@@ -98,7 +99,8 @@ module idetx_ll_tx (
 
   // A beat waits one cycle after capture even when it needs no lookahead, so that
   // every TLP leaves exactly four edges after its release.
-  assign send  = slot_valid[send_slot] && slot_aged[send_slot] && (!need_next || slot_valid[next_slot]) && credit_ok;
+  assign beat_ready = slot_valid[send_slot] && slot_aged[send_slot] && (!need_next || slot_valid[next_slot]);
+  assign send       = beat_ready && credit_ok;
   assign freed = send ? (merge_next ? 2'd2 : 2'd1) : 2'd0;
 
   // reader: a TLP starts in the cycle that releases it (its MAC and data written)
@@ -148,21 +150,18 @@ module idetx_ll_tx (
   assign beat_last = beat_dwords_left < 8'd8;
 
   // reader state
-  logic tlp_clock;
-
-  idetx_clock_gate u_tlp_gate (
-    .clk         (clk),
-    .enable      (issue || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (tlp_clock)
-  );
-
-  always_ff @(posedge tlp_clock) begin
-    tlp_addr        <= beat_addr + 9'd1;
-    tlp_dwords_left <= beat_dwords_left - 8'd8;
-    tlp_shift       <= beat_shift;
-    tlp_stream      <= beat_stream;
-    tlp_beats       <= beat_beats;
+  // These registers and the slot tags below load through an enable, not a clock
+  // gate: issue comes late in the cycle (credit test, send, room), and a clock
+  // gate is clocked ahead of its registers, so its enable had too little time
+  // after the clock tree (clock-stage timing report, u_tlp_gate and u_tag_gate).
+  always_ff @(posedge clk) begin
+    if (issue || !rst_n) begin
+      tlp_addr        <= beat_addr + 9'd1;
+      tlp_dwords_left <= beat_dwords_left - 8'd8;
+      tlp_shift       <= beat_shift;
+      tlp_stream      <= beat_stream;
+      tlp_beats       <= beat_beats;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -208,7 +207,6 @@ module idetx_ll_tx (
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_slot
-    logic         tag_clock;
     logic         word_clock;
     logic         tag_first;
     logic [3:0]   tag_code;
@@ -220,13 +218,6 @@ module idetx_ll_tx (
     logic [4:0]   tag_beats;
     logic [255:0] word;
 
-    idetx_clock_gate u_tag_gate (
-      .clk         (clk),
-      .enable      ((issue && issue_slot == 2'(i)) || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (tag_clock)
-    );
-
     idetx_clock_gate u_word_gate (
       .clk         (clk),
       .enable      ((capture_valid && capture_slot == 2'(i)) || !rst_n),
@@ -234,15 +225,17 @@ module idetx_ll_tx (
       .gated_clk   (word_clock)
     );
 
-    always_ff @(posedge tag_clock) begin
-      tag_first      <= start;
-      tag_code       <= beat_code;
-      tag_need_next  <= beat_code >= 4'd8 && beat_code <= 4'd10;
-      tag_merge_next <= beat_code == 4'd8;
-      tag_last       <= beat_code != 4'd0 && beat_code <= 4'd8;
-      tag_shift      <= beat_shift;
-      tag_stream     <= beat_stream;
-      tag_beats      <= beat_beats;
+    always_ff @(posedge clk) begin
+      if ((issue && issue_slot == 2'(i)) || !rst_n) begin
+        tag_first      <= start;
+        tag_code       <= beat_code;
+        tag_need_next  <= beat_code >= 4'd8 && beat_code <= 4'd10;
+        tag_merge_next <= beat_code == 4'd8;
+        tag_last       <= beat_code != 4'd0 && beat_code <= 4'd8;
+        tag_shift      <= beat_shift;
+        tag_stream     <= beat_stream;
+        tag_beats      <= beat_beats;
+      end
     end
 
     // macro read data goes straight into the slot
@@ -332,11 +325,16 @@ module idetx_ll_tx (
   end
 
   // link-layer registers
+  // The data registers load whenever a beat is ready, credit or not: the credit
+  // test then stays off the clock-gate enables, which are clocked ahead of the
+  // registers (clock-stage timing report, u_output_gate). While credit holds a
+  // ready beat back, ll_data may show it with ll_valid and ll_dwen low; the
+  // same beat is loaded again in the cycle that sends it.
   logic output_clock;
 
   idetx_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (send || !rst_n),
+    .enable      (beat_ready || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
