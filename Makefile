@@ -18,15 +18,17 @@ PLACE_INPUTS := $(FLOW_DIR)/floorplan/$(DESIGN).odb flow/settings.tcl flow/setup
   flow/pins.tcl constraints/func.sdc
 SCAN_INPUTS := $(FLOW_DIR)/place/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/scan_stitch.tcl \
   constraints/func.sdc
-CLOCK_INPUTS := $(FLOW_DIR)/scan/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/figures.tcl flow/clock.tcl \
+CLOCK_INPUTS := $(FLOW_DIR)/scan/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/figures.tcl flow/clock.tcl \
   constraints/func.sdc
-GROUTE_INPUTS := $(FLOW_DIR)/clock/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/figures.tcl \
+GROUTE_INPUTS := $(FLOW_DIR)/clock/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/figures.tcl \
   flow/global_route.tcl constraints/func.sdc
-ROUTE_INPUTS := $(FLOW_DIR)/groute/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/figures.tcl flow/route.tcl \
+ROUTE_INPUTS := $(FLOW_DIR)/groute/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/figures.tcl flow/route.tcl \
   constraints/func.sdc
-FINAL_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/final.tcl flow/stream_gds.py
+ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/figures.tcl flow/eco.tcl \
+  constraints/func.sdc
+FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/final.tcl flow/stream_gds.py
 
-.PHONY: own-checks synth floorplan place scan clock groute route final images check-floorplan early test bench ci signoff
+.PHONY: own-checks synth floorplan place scan clock groute route eco final images check-floorplan early test bench ci signoff
 
 synth:
 	@flow/stage.sh synth $(FLOW_DIR)/synth/$(DESIGN).v "$(SYNTH_INPUTS)" yosys -c flow/synth.tcl
@@ -46,11 +48,19 @@ clock: scan
 groute: clock
 	@flow/stage.sh groute $(FLOW_DIR)/groute/$(DESIGN).odb "$(GROUTE_INPUTS)" $(OPENROAD) flow/global_route.tcl
 
+# Detailed routing is the longest stage; it gets its own pinned thread count.
+ROUTE_THREADS ?= 14
 route: groute
-	@flow/stage.sh route $(FLOW_DIR)/route/$(DESIGN).odb "$(ROUTE_INPUTS)" $(OPENROAD) flow/route.tcl
+	@THREADS=$(ROUTE_THREADS) flow/stage.sh route $(FLOW_DIR)/route/$(DESIGN).odb "$(ROUTE_INPUTS)" \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl
+
+# timing ECO on the routed database (passes it through when timing is met)
+eco: route
+	@THREADS=$(ROUTE_THREADS) flow/stage.sh eco $(FLOW_DIR)/eco/$(DESIGN).odb "$(ECO_INPUTS)" \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl
 
 # database, netlist and GDS
-final: route
+final: eco
 	@flow/stage.sh final $(FLOW_DIR)/final/$(DESIGN).gds "$(FINAL_INPUTS)" $(OPENROAD) flow/final.tcl
 
 # layout pictures of the placed and the routed database for runs/

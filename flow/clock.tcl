@@ -1,5 +1,6 @@
 # Clock tree of idetx
 source flow/setup.tcl
+source flow/repair.tcl
 source flow/figures.tcl
 set stage clock
 file mkdir $build_dir/$stage
@@ -91,10 +92,13 @@ foreach inst [$block getInsts] {
 # build the clk and pclk trees
 # The wires are estimated on M5 (see set_parasitics), and BUFx12 buffers keep
 # the tree shallow. The clock gates are clustered like flops, since they now
-# lead to small groups.
+# lead to small groups. The trees get no non-default rule: the doubly spaced
+# roots of the u_ll_tx gate copies kept the global route from converging after
+# hold repair (runs, global route record 10), and clock slew is checked without it.
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -macro_clustering_size 30 -macro_clustering_max_diameter 50 -repair_clock_nets
+  -sink_clustering_enable -macro_clustering_size 30 -macro_clustering_max_diameter 50 -repair_clock_nets \
+  -apply_ndr none
 
 # hang each SRAM beside the nearest leaf of the register tree
 # A buffer driven from the leaf's own input gives the macro the registers'
@@ -143,6 +147,12 @@ foreach entry $macro_clocks {
   puts [format "clock: %s beside %s, %.1f um away" $macro_name [$leaf getName] \
     [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
 }
+
+# break long branches
+# A leaf buffer of the register tree sat 120 um from its driver, which put its
+# flops 150 ps behind the others and set the worst hold paths. Clock wires over
+# 60 um get repeaters.
+repair_clock_nets -max_wire_length 60
 detailed_placement
 
 # count port budgets from the built tree
@@ -153,9 +163,14 @@ report_clock_figures $stage
 report_corners $stage
 
 # repair setup, then hold, at both corners
+# A hold margin of 15 ps here ran into repair's buffer limit (16,011 hold
+# buffers, 9.2% of cell area, hold still -72 ps); 5 ps stays under 8%, and
+# global routing repairs what its parasitics add.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
+estimate_parasitics -placement
+fix_scan_hold 2 {estimate_parasitics -placement}
 optimize_mirroring
 check_placement -verbose
 

@@ -3,7 +3,7 @@ source flow/setup.tcl
 set stage final
 file mkdir $build_dir/$stage
 
-load_design $build_dir/route/$design.odb
+load_design $build_dir/eco/$design.odb
 
 # database, DEF for the stream and netlist without taps and fill
 write_db $build_dir/$stage/$design.odb

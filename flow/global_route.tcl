@@ -1,5 +1,6 @@
 # Global routing of idetx
 source flow/setup.tcl
+source flow/repair.tcl
 source flow/figures.tcl
 set stage groute
 file mkdir $build_dir/$stage
@@ -25,8 +26,10 @@ file rename -force $build_dir/$stage/timing.rpt $build_dir/$stage/timing_first.r
 # repair on the global routes
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
+estimate_parasitics -global_routing
+fix_scan_hold 2 {estimate_parasitics -global_routing}
 check_placement -verbose
 
 # route again from scratch

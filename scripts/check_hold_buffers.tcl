@@ -15,8 +15,9 @@ if {$block eq "NULL"} {
 }
 
 # sum cell area and the area of the buffers that hold repair inserted
-# repair_timing -hold names each buffer it inserts hold<number>. A database
-# without a clock tree has had no hold repair, so it cannot be judged.
+# repair_timing -hold names each buffer it inserts hold<number>, and the flow's
+# scan-in fix names its delay cells holdsi<number>. A database without a clock
+# tree has had no hold repair, so it cannot be judged.
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
@@ -31,7 +32,7 @@ foreach inst [$block getInsts] {
   if {[string match clkbuf_* $name]} {
     incr clock_buffers
   }
-  if {[regexp {^hold\d+$} $name]} {
+  if {[regexp {^hold(si)?\d+$} $name]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
     if {![regexp {^(BUF|HB)} [$master getName]]} {
