@@ -76,6 +76,7 @@ module idetx_ll_tx (
   logic [1:0]   send_slot;
   logic [1:0]   issue_slot;
   logic [2:0]   reserved;
+  logic [3:0]   slot_freed;
 
   // send stage
   logic [1:0]   next_slot;
@@ -225,9 +226,16 @@ module idetx_ll_tx (
       .gated_clk   (word_clock)
     );
 
+    // The tags load whenever the slot at issue_slot is free or being freed, issue
+    // or not, so that the late issue decision (release, start, room) stays off
+    // their enables (global-route timing report, u_ll_tx slot tags). Slots are
+    // used in ring order, so the slot at issue_slot is free while fewer than
+    // four are reserved, and a load without an issue only writes a free slot,
+    // whose tags nothing reads until a capture fills it. Under an issue, start
+    // equals !tlp_active.
     always_ff @(posedge clk) begin
-      if ((issue && issue_slot == 2'(i)) || !rst_n) begin
-        tag_first      <= start;
+      if ((issue_slot == 2'(i) && (reserved != 3'd4 || slot_freed[i])) || !rst_n) begin
+        tag_first      <= !tlp_active;
         tag_code       <= beat_code;
         tag_need_next  <= beat_code >= 4'd8 && beat_code <= 4'd10;
         tag_merge_next <= beat_code == 4'd8;
@@ -255,7 +263,6 @@ module idetx_ll_tx (
   end
 
   // slot state
-  logic [3:0] slot_freed;
   logic [3:0] slot_filled;
 
   always_comb begin
@@ -397,6 +404,8 @@ module idetx_ll_tx (
     if (rst_n) begin
       assert_contiguous: assert (!(start && read_before && head_start != tlp_addr));
       assert_capture_free: assert (!(capture_valid && slot_valid[capture_slot]));
+      // an issue always finds its slot's tags loading (ring order of the slots)
+      assert_issue_loads: assert (!(issue && reserved == 3'd4 && !slot_freed[issue_slot]));
       assert_released: assert (released < 10'd1000);
       assert_report_pending: assert (mac_report_due < 3'd3);
     end
