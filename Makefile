@@ -22,9 +22,9 @@ CLOCK_INPUTS := $(FLOW_DIR)/scan/$(DESIGN).odb flow/settings.tcl flow/setup.tcl 
   constraints/func.sdc
 GROUTE_INPUTS := $(FLOW_DIR)/clock/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/figures.tcl \
   flow/global_route.tcl constraints/func.sdc
-ROUTE_INPUTS := $(FLOW_DIR)/groute/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/figures.tcl flow/route.tcl \
+ROUTE_INPUTS := $(FLOW_DIR)/groute/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/route.tcl \
   constraints/func.sdc
-ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/figures.tcl flow/eco.tcl \
+ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/eco.tcl \
   constraints/func.sdc
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/final.tcl flow/stream_gds.py
 

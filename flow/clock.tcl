@@ -111,9 +111,11 @@ proc register_leaves {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [$net getFirstOutput] ne "NULL"} {
       return [list [[$net getFirstOutput] getInst]]
-    } elseif {[regexp {^(BUF|ICG)} $master]} {
-      # The tree builder's dummy loads have no output net.
-      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+    } elseif {[string match BUF* $master]} {
+      # Only buffers are followed: a leaf behind a clock gate would gate the
+      # macro's clock too (sign-off's lvs found four SRAMs so clocked). The tree
+      # builder's dummy loads have no output net.
+      set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend leaves {*}[register_leaves $output]
       }

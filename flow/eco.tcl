@@ -1,10 +1,11 @@
 # Timing ECO on the routed database of idetx
-# Reads the routed database with extracted wires. When setup or hold misses at
-# either corner, it repairs on those parasitics, places only the new and resized
+# Reads the routed database with extracted wires. When setup, hold, slew or
+# capacitance misses at either corner, it repairs on those parasitics, places only the new and resized
 # cells, reroutes the nets whose pins changed and fills again. With no miss, the
 # routed database passes through unchanged.
 source flow/setup.tcl
 source flow/repair.tcl
+source flow/routed.tcl
 source flow/figures.tcl
 set stage eco
 file mkdir $build_dir/$stage
@@ -12,7 +13,7 @@ file mkdir $build_dir/$stage
 load_design $build_dir/route/$design.odb
 set ::clock_tree_built 1
 read_mode func
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_parasitics
 set_cell_limits
 set block [ord::get_db_block]
 
@@ -20,20 +21,41 @@ extract_routed $build_dir/$stage/before.spef
 report_corners $stage
 file rename -force $build_dir/$stage/timing.rpt $build_dir/$stage/timing_before.rpt
 
+# the pins of every signal net, by name
+proc net_members {block} {
+  set members [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set members [$net getName] [lsort $pins]
+  }
+  return $members
+}
+
 proc worst {} {
   set setup [tcl::mathfunc::min [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -max]]
   set hold [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
   return [list $setup $hold]
 }
 lassign [worst] setup_wns hold_wns
-puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
+set slew_count [sta::max_slew_violation_count]
+set cap_count [sta::max_capacitance_violation_count]
+puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" \
+  $setup_wns $hold_wns $slew_count $cap_count]
 
-if {$setup_wns < 0 || $hold_wns < 0} {
-  # remember every cell and its master, and lock them
+if {$setup_wns < 0 || $hold_wns < 0 || $slew_count > 0 || $cap_count > 0} {
+  # remember every cell's master and every net's pins, and lock the cells
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
+  set members_before [net_members $block]
   remove_fillers
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -41,8 +63,9 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     }
   }
 
-  # repair on the extracted wires
+  # repair on the extracted wires: slew and capacitance first, then timing
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_hold 3
   fix_scan_hold 1 {}
@@ -55,8 +78,9 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     }
   }
 
-  # reroute the nets of new and resized cells
-  set touched {}
+  # reroute every net whose pins changed (buffers added or removed, pins
+  # swapped) and every net of a new or resized cell
+  set touched [dict create]
   set new_cells 0
   set resized 0
   foreach inst [$block getInsts] {
@@ -76,7 +100,12 @@ if {$setup_wns < 0 || $hold_wns < 0} {
       }
     }
   }
-  foreach {name net} $touched {
+  dict for {name pins} [net_members $block] {
+    if {![dict exists $members_before $name] || [dict get $members_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
+    }
+  }
+  dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -84,20 +113,10 @@ if {$setup_wns < 0 || $hold_wns < 0} {
   }
   puts "eco: $new_cells new cells, $resized resized, [dict size $touched] nets rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/$stage/drc.rpt -verbose 1
-  check_antennas -report_file $build_dir/$stage/antenna.rpt
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-  global_connect
-  check_placement -verbose
+  route_in_detail $stage
+  fill_rows
 }
 
-# write the database before extraction, which drops the router's patches
-report_cell_figures $stage
-report_design_area
-write_db $build_dir/$stage/$design.odb
-
-# figures on extracted wires
-extract_routed $build_dir/$stage/$design.spef
-report_corners $stage
+write_routed $stage
 lassign [worst] setup_wns hold_wns
 puts [format "eco: after, setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]

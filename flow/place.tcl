@@ -15,7 +15,11 @@ source flow/pins.tcl
 place_block_pins
 
 # timing-driven global placement
-global_placement -timing_driven -density $place_density
+# Net weights are capped at 1.2: with the default cap, the placement of RTL
+# 66bfce6 diverged after the second timing-driven reweighting (wire length up
+# from about 5.7e5 to 1.08e6 in the log's units), and its global route
+# overflowed (runs, record 15). With the cap it gave 37.6 ps of setup slack.
+global_placement -timing_driven -density $place_density -timing_driven_net_weight_max 1.2
 
 # buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -1,9 +1,10 @@
 # Repair and extraction procedures of the stages from the clock tree on
 
-# repair hold with the kit's hold buffers
-# HB1xp67 to HB4xp67 fall under the dont-use rule for the small xp cells. Each
-# gives several times the delay of BUFx2 for about its area, so hold repair
-# alone may use them; they are dont-use again for every other repair.
+# repair hold, with the kit's hold buffers allowed
+# HB1xp67 to HB4xp67 fall under the dont-use rule for the small xp cells, and
+# are freed here for hold repair alone. In the clock stage of RTL 4e68e61
+# repair_timing still chose BUFx2_ASAP7_75t_R for all 8,801 of its buffers
+# (runs, record 12); fix_scan_hold below places HB4xp67 itself.
 proc repair_hold {margin} {
   set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
   unset_dont_use $hold_cells
