@@ -730,4 +730,7 @@ to this level.
 Status
 ======
 
-RTL freeze: not declared.
+RTL freeze: declared at commit 66bfce6. The last changes before it took the output reader's late
+signals (issue, start, head_pop, send) off clock-gate enables and off the enables of the output slot
+tags, as the clock-tree and global-route timing reports called for. A later RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit message.

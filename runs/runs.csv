@@ -1,9 +1,18 @@
-run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_pct
-01-synth-rvt-fast-arcs,2026-12-25,uncommitted,synth,,,,,66497,18585,
-02-place-scan-enable,2026-12-25,uncommitted,place,-3.9,-11.9,-11.3,,69487,20079,47
-03-place-first,2026-12-25,uncommitted,place,-3.8,-8.0,-11.4,0,70636,20306,47.2
-06-place-depth4,2026-12-25,c162a31,place,3.8,0.0,-10.7,,66745,20104,47
-08-scan-stitch,2026-12-25,uncommitted,scan,-9.8,-43.9,-7.2,,66874,20125,47
-09-clock-tree,2026-12-25,uncommitted,clock,-77.4,-445.7,-2.2,,80142,21517,51
-10-global-route,2026-12-25,uncommitted,groute,-86.4,-5774.7,-12.6,0,80142,21517,51
-11-ci-check,2026-12-25,7dc60f3,place,-27.9,-178.5,-9.3,,66797,20129,47
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_pct,drc_markers
+01-synth-rvt-fast-arcs,2026-12-25,uncommitted,synth,,,,,66497,18585,,
+02-place-scan-enable,2026-12-25,uncommitted,place,-3.9,-11.9,-11.3,,69487,20079,47,
+03-place-first,2026-12-25,uncommitted,place,-3.8,-8.0,-11.4,0,70636,20306,47.2,
+06-place-depth4,2026-12-25,c162a31,place,3.8,0.0,-10.7,,66745,20104,47,
+08-scan-stitch,2026-12-25,uncommitted,scan,-9.8,-43.9,-7.2,,66874,20125,47,
+09-clock-tree,2026-12-25,uncommitted,clock,-77.4,-445.7,-2.2,,80142,21517,51,
+10-global-route,2026-12-25,uncommitted,groute,-86.4,-5774.7,-12.6,0,80142,21517,51,
+11-ci-check,2026-12-25,7dc60f3,place,-27.9,-178.5,-9.3,,66797,20129,47,
+12a-clock-ndr-none-margin15,2026-12-26,7dc60f3,clock,-136.3,-2779.1,-71.8,,86438,22008,,
+12b-clock-tryC,2026-12-26,7dc60f3,clock,-146.2,-2179.9,-60.2,,80174,21556,,
+12c-clock,2026-12-26,4e68e61,clock,-72.7,-2791.9,2.0,,79407,21509,,
+13-global-route,2026-12-26,96c6fab,groute,-108.9,-7535.8,-4.2,0,80466,21591,,
+14-route-probe,2026-12-26,96c6fab,route,-69.1,-2412.6,-10.3,0,80466,21591,50.7,91
+15a-place-66bfce6,2026-12-26,66bfce6,place,-10.0,-80.5,-1.3,,,,,
+15b-clock-66bfce6,2026-12-26,66bfce6,clock,-96.1,-6184.6,-2.8,,84106,22084,,
+15c-groute-66bfce6,2026-12-26,66bfce6,groute,,,,404,,,,
+15d-place-weight-cap,2026-12-26,66bfce6,place,37.6,0.0,-12.2,,,,,

@@ -8,7 +8,7 @@ and sends it on a 256-bit link-layer port at one beat per cycle. It also carries
 across the block through two register stages. The block is SystemVerilog, hardened flat in ASAP7 at
 1.0 GHz with seven SRAM macros.
 
-![Placed layout](runs/layout_place.png)
+![Routed layout of run probe (runs/14): the seven SRAMs in dark grey, signal wires M2 to M7](runs/layout_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with the tests that cover them are in
@@ -16,12 +16,29 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The RTL, the testbench, the reference model and the flow through detailed placement are complete and run
-in CI. Scan chains are stitched (15 on `clk` within 5%, one on `pclk`) and the clock tree is built. The first
-global route of the clock-stage database has no overflow, but the global route after timing repair did
-not converge and was stopped (runs/10), so detailed routing, GDS and the whole `signoff run` have not
-been made yet. The design is **not signed off**. Every check that the whole run will judge and
-that has no result yet stands in `signoff/pending` with its reason. RTL freeze is not declared.
+The RTL, the testbench, the reference model and the flow to GDS are in place, and the first whole
+`signoff run` has been made (run `probe`, [runs/14](runs/14-first-full-signoff.rst)): the RTL at
+4e68e61 and the flow at 96c6fab, routed in detail with 0 router violations, streamed to GDS and judged
+by every check in both modes at SS, TT and FF. The design is **not signed off**. That run passed
+size, design, bench, coverage, mutants, constrained, exceptions and goals, and structure, crossings,
+placement, macros, grid, routing, antenna, lvs, corners and parasitics found nothing beyond their
+pending rows. Its findings, each a row of `signoff/pending` with its figure and cause:
+
+* The clock stage had hung four SRAMs on clock-tree leaves behind clock gates, so the final netlist
+  fails the bench (gatesim), equivalence, RTL matching, power and IR drop. `flow/clock.tcl` is fixed;
+  the layout has not been rebuilt since.
+* Setup at SS misses by 69.1 ps (release path to the output slot tags, taken off that path in RTL
+  66bfce6, not yet through layout); hold at FF by 10.3 ps; slew on 68 pins at SS; port-register skew
+  59.4 ps against 50 ps; 91 DRC markers at the power grid's M5-to-M8 via stacks.
+* sdc: the locked limits give the scan ports budgets only in shift mode.
+
+The layout of the current RTL (66bfce6) has not been made: its timing-driven placement diverged
+(wire length 1.7 times that of 4e68e61) and its first global route overflowed (runs/15). The ECO stage
+(`make eco`) crashes in its detailed route and is open (runs/15), so `make signoff` does not yet reach
+GDS from a clean checkout.
+
+RTL freeze: declared at commit 66bfce6 (see the specification, section Status). Later RTL changes
+need a reason from a report, a review finding or a failing test.
 
 ## Targets and measured results
 
@@ -30,34 +47,43 @@ Each figure names the run that made it and the commit it ran on. Runs are record
 
 | target (specification) | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| output beats per 1000 cycles, sustained workload | 1000 | 1000 | bench, `signoff --only bench` mut3, 7dc60f3 |
+| output beats per 1000 cycles, sustained workload | 1000 | 1000 | `signoff --only lock,design,bench,coverage,mutants` run bench_r3, 66bfce6 |
 | MAC latency, sustained workload | at most 11 | 7 | same |
 | MAC latency, back-to-back one-beat TLPs | at most 11 | 10 | same (`bench_onebeat_mac_latency_cycles`) |
 | pass-through latency | exactly 2 | 2 | same |
 | header-only reads, output beats per 1000 cycles | 1000 | 1000 | same |
-| testbench runs | 12 of 12 pass | 12 of 12 | same |
-| line and branch coverage | 90% each | 100% lines, 99.7% branches | mut3, 7dc60f3 |
-| mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 80% (16 of 20) | mut3, 7dc60f3 |
-| synthesized cells (planned about 50,000) | 150,000 at most | 62,405 at `KARATSUBA_DEPTH` 4 | runs/05, df7b965 and c162a31 |
-| placed cells | | 66,745 | runs/06, c162a31 |
-| core outline, 3:2 | 3:2 | 252.3 x 168.2 um (1.50) | runs/06, c162a31 |
-| utilization at floorplan, 46% | 46% | 46.1% (47% placed) | runs/06, c162a31 |
-| setup at SS, placed, ideal clocks | within 50 ps of 1.0 ns | WNS +3.8 ps, TNS 0 (8 threads) | runs/06, c162a31 |
-| same, after the credit-test fix | within 50 ps of 1.0 ns | WNS -27.9 ps, TNS -178.5 ps | runs/11, 7dc60f3 and 0000a8a |
-| setup at FF, placed, ideal clocks | met | WNS +307.6 ps | runs/06, c162a31 |
-| hold at FF, placed, ideal clocks (not judged before the tree) | met after the tree | -10.7 ps (SRAM inputs) | runs/06, c162a31 |
-| SLVT share of cells | at most 35% | 0% | runs/06, c162a31 |
-| constraints and taps (`signoff --early`) | pass | lock, placement, constrained, exceptions, sdc pass | runs/06, c162a31 |
-| floorplan, keep-outs, pin sides, orientations, layers | `scripts/check_floorplan.tcl` | all pass | runs/06, c162a31 |
-| scan chains | 15 on `clk` within 5%, 1 on `pclk` | stitched and shifted by simulation | runs/07 and 08, de0b8a0 |
-| setup at SS after the clock tree, estimated wires | met | WNS -77.4 ps (u_ll_tx clock gate enables, fixed in 7dc60f3, not yet rerun) | runs/09, RTL c162a31, flow de0b8a0 |
-| hold at FF after the clock tree | met | WNS -2.2 ps | runs/09, RTL c162a31, flow de0b8a0 |
-| clock insertion delay at registers, SS and FF | low | 449 to 568 ps (mean 506) at SS, 252 to 319 ps at FF | runs/09, RTL c162a31, flow de0b8a0 |
-| port-register skew from the mean | 5% of the period or 30 ps | 49.0 ps at SS, 26.7 ps at FF | runs/07, clock stage |
-| hold buffers | under 8% of cell area | 5.91% | runs/09, RTL c162a31, flow de0b8a0 |
-| global-route overflow | zero on every layer | zero on M1 to M7 at the first route of the clock-stage database (21.5% usage); the incremental route after timing repair had not cleared its overflow when this was written | runs/10, RTL c162a31, flow de0b8a0 |
-| setup and hold, both modes, SS and FF, routed | met | not run (no routed database yet) | |
-| static IR drop at SS | at most 3% per rail | not run | |
+| testbench | every run passes | 16 of 16 bench items | same |
+| line and branch coverage | 90% each | 100% lines, 99.7% branches | same |
+| mutants caught, all and control | 85% and 70% | 93.3% (28 of 30) and 80% (16 of 20) | same |
+| synthesized cells, buffers and ties aside | at most 1.5 times the locked 100,000 | 60,702 (62,754 in all) | run probe, `size` check, 96c6fab; 62,836 in all at 66bfce6 |
+| bench on the synthesized netlist (gatesim) | passes | passes (12 of 12 runs, 4 starts each) | signoff run probe, 96c6fab (runs/14) |
+| bench on the final netlist (gatesim) | passes | **fails**: SRAM clocks behind clock gates | run probe (runs/14) |
+| placed cells, final | | 80,466 (12,287 um2 of cells) | run probe (runs/14) |
+| core outline, 3:2 | 3:2 | 252.8 x 168.5 um (1.50) | run probe, `scripts/check_utilization.tcl` |
+| utilization, sized at 46% | 40 to 55% | 50.7% final | run probe, `scripts/check_utilization.tcl` |
+| setup at SS, placed, ideal clocks | within 50 ps of 1.0 ns | +37.6 ps (66bfce6 with the weight cap); -1.0 ps (4e68e61) | runs/15; runs/12 |
+| setup at SS after the clock tree, estimated wires | met | -72.7 ps | runs/12, 4e68e61, flow 96c6fab |
+| hold after the clock tree, SS and FF | met | +8.3 ps and +2.0 ps | same |
+| global-route overflow | zero on every layer | zero on M1 to M7, both routes (22.2% usage) | runs/13, 96c6fab |
+| setup at SS, routed, func | met | **-69.1 ps**, 124 endpoints | run probe (runs/14) |
+| hold, routed, func and shift, SS/TT/FF | met | **-5.2 / -7.4 / -10.3 ps** | run probe |
+| setup, shift mode, SS | met | +184.6 ps | run probe |
+| router violations | 0 | 0 | run probe |
+| DRC, the kit's deck | 0 | **91** (M6.W.2 79, V7.M7.EN.1 12) | run probe |
+| LVS | pass | pass | run probe |
+| slew, capacitance, fanout | within limits | **68 pins over 0.32 ns at SS** | run probe |
+| clock latency and skew at registers, SS | low | 445 ps mean, 116 ps skew; clock slew 46.3 ps | run probe |
+| port-register skew from the mean | 5% of the period (50 ps) | **59.4 ps** at SS, 33.4 ps at FF | run probe; `scripts/check_clock.tcl` |
+| SLVT share of cells | at most 35% | 0% | run probe, `scripts/check_slvt.tcl` |
+| hold buffers | under 8% of cell area | 5.83% (9,822 buffers) | run probe, `scripts/check_hold_buffers.tcl` |
+| scan chains | 15 on `clk` within 5%, 1 on `pclk`, each shifts | 839 to 840 flops, 67 on `pclk`; all 16 shift on the final netlist | run probe, `scripts/scan_shift.sh` |
+| no unknown control output after reset (Icarus, four-state) | none | none | `scripts/four_state.sh`, 66bfce6 |
+| constraints (`signoff` constrained, exceptions) | pass | pass | run probe |
+| sdc check | pass | **fails**: scan ports in func mode have no locked budget | run probe |
+| static IR drop at SS | at most 3% per rail | not computed: the workload fails on the final netlist | run probe |
+| power, sustained workload | reported | not computed, same cause | run probe |
+
+Figures in bold miss their target; each stands in `signoff/pending`.
 
 ## Running it
 
@@ -70,7 +96,7 @@ ASAP7 platform under `$FLOW_HOME`. `build/` holds every result and is not commit
 | `make ci` | the test command that CI runs (below) |
 | `make test` | model self-test and unit benches |
 | `make bench` | `signoff run signoff/idetx.toml --only lock,design,bench,coverage,mutants` |
-| `make synth`, `make floorplan`, `make place`, `make scan`, `make clock`, `make groute`, `make route`, `make final` | the flow, one database a stage under `build/flow/` |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make clock`, `make groute`, `make route`, `make eco`, `make final` | the flow, one database a stage under `build/flow/`; `THREADS` (default 8) for the stages up to global route and `ROUTE_THREADS` (default 14) for detailed routing and the ECO, each pinned, since results repeat exactly only at a fixed count |
 | `make signoff` | every stage to GDS, the whole `signoff run` and the project's own checks (`make own-checks`) |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
@@ -90,7 +116,7 @@ unconnected supply pin, a misplaced macro or an unconstrained endpoint), the flo
 | `model/` | the reference model and the generator of `tests/cases/model_vectors.vec` |
 | `tests/` | model self-test, published GCM test vectors (`fixtures/`), unit benches |
 | `constraints/` | one SDC a mode, `func` and `shift` |
-| `flow/` | synthesis, floorplan, pins, power grid, scan swap and placement scripts |
+| `flow/` | the flow's stages: synthesis, floorplan, pins, power grid, scan swap, placement, scan stitching, clock tree, global and detailed routing, ECO, final views and GDS stream |
 | `scripts/` | the project's own checks that `signoff` does not make |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
