@@ -34,8 +34,18 @@ that a critical net gets. One trial, 7 threads::
    half-perimeter wire length 159,605
 
 A second trial, ``-keep_resize_below_overflow 0`` (timing-driven buffering kept only virtually), was
-started beside it and not used. The cap is in ``flow/place.tcl``; the flow on 66bfce6 was restarted
-from placement with it when this record was written.
+started beside it and not used. The cap is in ``flow/place.tcl`` (commit ce5ff74). The flow on
+66bfce6 was then run again from placement, with the SRAMs on plain clock leaves::
+
+   clock slow: setup WNS -211.9 ps, TNS -20269.2 ps, hold WNS -162.8 ps     (before repair)
+   [INFO RSZ-0032] Inserted 10308 hold buffers.
+   clock slow: setup WNS 10.1 ps, TNS 0.0 ps, hold WNS 13.2 ps             (after repair)
+   clock fast: setup WNS 190.8 ps, TNS 0.0 ps, hold WNS -3.3 ps
+   clock: 80924 cells, 12270.3 um2, 0.0% SLVT (limit 35%)
+   clock: 10308 hold buffers, 751.5 um2, 6.12% of cell area (limit 8%)
+
+Setup is met at the clock stage for the first time. The global route of this database was running
+when this record was written.
 
 Scan-port constraints in sign-off's func mode
 ---------------------------------------------
@@ -63,7 +73,19 @@ ECO stage
   on 12,190 nets whose guides no longer cover their pins and crashed again (exit 139) on
   ``aes_h_data[1]``.
 
-Open: the ECO's incremental global route does not give the detailed router guides that match the
-routed database. Until that is solved ``make eco`` cannot repair a routed database, so ``make
+* Fourth trial: a full global route after the edits instead of the incremental one. The
+  ``pin not visited`` errors were gone, but the detailed route again ended with ``Error:
+  checkConnectivity break`` (on ``aes_h_data[23]`` among others) and crashed (exit 139).
+
+Open: neither the incremental nor a full global route gives the detailed router a consistent
+start on the routed database; the nets it breaks include input-port nets that repair buffered. Until that is solved ``make eco`` cannot repair a routed database, so ``make
 final`` and ``make signoff`` stop there whenever the routed database misses timing, slew or
 capacitance.
+
+CI check
+--------
+
+``.ci/run`` in a fresh clone of commit 8657668 (with the weight cap), ``SIGNOFF_CORES=4``, no
+``HOME``: exit 0. Its placement at 8 threads repeated the 7-thread trial exactly (setup +37.6 ps,
+TNS 0, fast-corner hold -12.2 ps); the floorplan check and ``signoff --early`` (placement,
+constrained, exceptions, sdc) passed on it.

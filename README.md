@@ -32,8 +32,10 @@ pending rows. Its findings, each a row of `signoff/pending` with its figure and 
   59.4 ps against 50 ps; 91 DRC markers at the power grid's M5-to-M8 via stacks.
 * sdc: the locked limits give the scan ports budgets only in shift mode.
 
-The layout of the current RTL (66bfce6) has not been made: its timing-driven placement diverged
-(wire length 1.7 times that of 4e68e61) and its first global route overflowed (runs/15). The ECO stage
+The layout of the current RTL (66bfce6) is not finished: its first timing-driven placement diverged
+(wire length 1.7 times that of 4e68e61) and its global route overflowed; with net weights capped it
+places at +37.6 ps and meets setup after the clock tree (+10.1 ps at SS), and its global and detailed
+routes are next (runs/15). The ECO stage
 (`make eco`) crashes in its detailed route and is open (runs/15), so `make signoff` does not yet reach
 GDS from a clean checkout.
 
@@ -61,9 +63,9 @@ Each figure names the run that made it and the commit it ran on. Runs are record
 | placed cells, final | | 80,466 (12,287 um2 of cells) | run probe (runs/14) |
 | core outline, 3:2 | 3:2 | 252.8 x 168.5 um (1.50) | run probe, `scripts/check_utilization.tcl` |
 | utilization, sized at 46% | 40 to 55% | 50.7% final | run probe, `scripts/check_utilization.tcl` |
-| setup at SS, placed, ideal clocks | within 50 ps of 1.0 ns | +37.6 ps (66bfce6 with the weight cap); -1.0 ps (4e68e61) | runs/15; runs/12 |
-| setup at SS after the clock tree, estimated wires | met | -72.7 ps | runs/12, 4e68e61, flow 96c6fab |
-| hold after the clock tree, SS and FF | met | +8.3 ps and +2.0 ps | same |
+| setup at SS, placed, ideal clocks | within 50 ps of 1.0 ns | +37.6 ps, TNS 0 (66bfce6 with the weight cap, 7 and 8 threads); -1.0 ps (4e68e61) | runs/15, 8657668 (CI check); runs/12 |
+| setup at SS after the clock tree, estimated wires | met | +10.1 ps, TNS 0 (66bfce6, flow ce5ff74); -72.7 ps (4e68e61, flow 96c6fab) | runs/15; runs/12 |
+| hold after the clock tree, SS and FF | met | +13.2 and -3.3 ps (66bfce6); +8.3 and +2.0 ps (4e68e61) | same |
 | global-route overflow | zero on every layer | zero on M1 to M7, both routes (22.2% usage) | runs/13, 96c6fab |
 | setup at SS, routed, func | met | **-69.1 ps**, 124 endpoints | run probe (runs/14) |
 | hold, routed, func and shift, SS/TT/FF | met | **-5.2 / -7.4 / -10.3 ps** | run probe |
