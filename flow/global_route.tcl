@@ -14,9 +14,10 @@ set_cell_limits
 # route globally on M2 to M7
 # global_route stops with an error while any layer overflows.
 set_global_routing_layer_adjustment M2-M7 0.25
-tee -file $build_dir/$stage/overflow_first.rpt {
-  global_route -congestion_report_file $build_dir/$stage/congestion_first.rpt -verbose
-}
+# The command is substituted here: tee does not expand the stage's variables,
+# and a literal path lost the congestion report of a failed route.
+tee -file $build_dir/$stage/overflow_first.rpt \
+  [list global_route -congestion_report_file $build_dir/$stage/congestion_first.rpt -verbose]
 
 # timing on the global routes
 estimate_parasitics -global_routing
@@ -35,9 +36,8 @@ check_placement -verbose
 # route again from scratch
 # An incremental route of the 30,000 nets that repair and legalization touch
 # ran for over 15 minutes; the first full route took about one.
-tee -file $build_dir/$stage/overflow.rpt {
-  global_route -congestion_report_file $build_dir/$stage/congestion.rpt -verbose
-}
+tee -file $build_dir/$stage/overflow.rpt \
+  [list global_route -congestion_report_file $build_dir/$stage/congestion.rpt -verbose]
 
 # figures
 estimate_parasitics -global_routing
