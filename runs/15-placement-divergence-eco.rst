@@ -44,8 +44,15 @@ started beside it and not used. The cap is in ``flow/place.tcl`` (commit ce5ff74
    clock: 80924 cells, 12270.3 um2, 0.0% SLVT (limit 35%)
    clock: 10308 hold buffers, 751.5 um2, 6.12% of cell area (limit 8%)
 
-Setup is met at the clock stage for the first time. The global route of this database was running
-when this record was written.
+Setup is met at the clock stage for the first time. Its first global route then ran all 50 extra
+iterations without clearing its overflow, and the stage stopped with ``[ERROR ODB-0269] Unable to
+open $build_dir/$stage/congestion_first.rpt to write markers``: the report's path had not been
+substituted (fixed in 6e5a8f5). A route of the same database with ``-allow_congestion
+-congestion_iterations 10`` outside the flow gave 21.65% usage and 32 overflowing gcells (M2 9,
+M4 8, M6 13, M7 2), all in the south-east corner of the core (x 242 to 249 um, y 5 to 18 um), where
+the pass-through pins of the south edge (restricted to x 214 to 255 um) meet the corner. Not yet
+done: giving that corner more room (a wider pin region or a lower adjustment there), judged at
+global route.
 
 Scan-port constraints in sign-off's func mode
 ---------------------------------------------

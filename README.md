@@ -34,8 +34,9 @@ pending rows. Its findings, each a row of `signoff/pending` with its figure and 
 
 The layout of the current RTL (66bfce6) is not finished: its first timing-driven placement diverged
 (wire length 1.7 times that of 4e68e61) and its global route overflowed; with net weights capped it
-places at +37.6 ps and meets setup after the clock tree (+10.1 ps at SS), and its global and detailed
-routes are next (runs/15). The ECO stage
+places at +37.6 ps and meets setup after the clock tree (+10.1 ps at SS), but its first global route
+still leaves 32 overflowing gcells in the south-east corner of the core, where the pass-through pins
+meet the corner (runs/15). Detailed routing waits for that. The ECO stage
 (`make eco`) crashes in its detailed route and is open (runs/15), so `make signoff` does not yet reach
 GDS from a clean checkout.
 
