@@ -12,8 +12,11 @@ set_parasitics
 set_cell_limits
 
 # route globally on M2 to M7
-# global_route stops with an error while any layer overflows.
-set_global_routing_layer_adjustment M2-M7 0.25
+# global_route stops with an error while any layer overflows. The adjustment
+# was 0.25; the placement of 66bfce6 then left 32 gcells overflowing by 1 to 3
+# tracks in the south-east corner at 21.7% usage overall (runs, record 15), so
+# 0.15 gives every layer more of its tracks.
+set_global_routing_layer_adjustment M2-M7 0.15
 # The command is substituted here: tee does not expand the stage's variables,
 # and a literal path lost the congestion report of a failed route.
 tee -file $build_dir/$stage/overflow_first.rpt \

@@ -50,9 +50,22 @@ open $build_dir/$stage/congestion_first.rpt to write markers``: the report's pat
 substituted (fixed in 6e5a8f5). A route of the same database with ``-allow_congestion
 -congestion_iterations 10`` outside the flow gave 21.65% usage and 32 overflowing gcells (M2 9,
 M4 8, M6 13, M7 2), all in the south-east corner of the core (x 242 to 249 um, y 5 to 18 um), where
-the pass-through pins of the south edge (restricted to x 214 to 255 um) meet the corner. Not yet
-done: giving that corner more room (a wider pin region or a lower adjustment there), judged at
-global route.
+the pass-through pins of the south edge (restricted to x 214 to 255 um) meet the corner. The layer adjustment was then lowered from 0.25 to 0.15 (commit below), which gives
+every layer 13% more of its tracks at an overall usage near 20%::
+
+   Total          6504941       1236552           19.01%             0 /  0 /  0      (first route)
+   groute slow: setup WNS -43.5 ps, TNS -2961.6 ps, hold WNS 11.8 ps
+       final |  3 | 170 | 34 | 4 | 23 | +0.0% |  5.475 | -140163.0 | 0.0 | 0 | ...      (setup repair)
+   [INFO RSZ-0032] Inserted 683 hold buffers.
+   Total          6504032       1259218           19.36%             0 /  0 /  0      (second route)
+   groute slow: setup WNS -27.2 ps, TNS -1170.6 ps, hold WNS 9.2 ps
+   groute fast: setup WNS 135.8 ps, TNS 0.0 ps, hold WNS -2.2 ps
+   groute: 81647 cells, 12327.8 um2, 0.0% SLVT (limit 35%)
+   groute: 10991 hold buffers, 801.2 um2, 6.50% of cell area (limit 8%)
+
+Both routes end with no overflow on any layer, and setup at SS is -27.2 ps on the second route's
+parasitics (record 14 gained 40 ps from global to detailed route). Detailed routing of this database
+(``make route``, 14 threads) was started when this record was written.
 
 Scan-port constraints in sign-off's func mode
 ---------------------------------------------

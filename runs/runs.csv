@@ -18,3 +18,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 15d-place-weight-cap,2026-12-26,66bfce6,place,37.6,0.0,-12.2,,,,,
 15e-clock-weight-cap,2026-12-26,ce5ff74,clock,10.1,0.0,-3.3,,80924,,,
 15f-groute-weight-cap,2026-12-26,ce5ff74,groute,,,,32,,,,
+15g-groute-adjust-0.15,2026-12-26,66bfce6,groute,-27.2,-1170.6,-2.2,0,81647,21632,,
