@@ -67,8 +67,8 @@ Each figure names the run that made it and the commit it ran on. Runs are record
 | setup at SS, placed, ideal clocks | within 50 ps of 1.0 ns | +37.6 ps, TNS 0 (66bfce6 with the weight cap, 7 and 8 threads); -1.0 ps (4e68e61) | runs/15, 8657668 (CI check); runs/12 |
 | setup at SS after the clock tree, estimated wires | met | +10.1 ps, TNS 0 (66bfce6, flow ce5ff74); -72.7 ps (4e68e61, flow 96c6fab) | runs/15; runs/12 |
 | hold after the clock tree, SS and FF | met | +13.2 and -3.3 ps (66bfce6); +8.3 and +2.0 ps (4e68e61) | same |
-| global-route overflow | zero on every layer | zero on M1 to M7, both routes: 19.4% usage (66bfce6); 22.2% (4e68e61) | runs/15, flow of this commit; runs/13, 96c6fab |
-| setup and hold at SS, global route | nearly met | -27.2 ps, TNS -1.17 ns; hold +9.2 ps (FF -2.2 ps) | runs/15, 66bfce6 |
+| global-route overflow | zero on every layer | zero on M1 to M7, both routes: 19.4% usage (66bfce6); 22.2% (4e68e61) | runs/15, 5035a1c; runs/13, 96c6fab |
+| setup and hold at SS, global route | nearly met | -27.2 ps, TNS -1.17 ns; hold +9.2 ps (FF -2.2 ps) | runs/15, 5035a1c |
 | setup at SS, routed, func | met | **-69.1 ps**, 124 endpoints | run probe (runs/14) |
 | hold, routed, func and shift, SS/TT/FF | met | **-5.2 / -7.4 / -10.3 ps** | run probe |
 | setup, shift mode, SS | met | +184.6 ps | run probe |
