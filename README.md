@@ -37,8 +37,9 @@ The layout of the current RTL (66bfce6) is not finished: its first timing-driven
 places at +37.6 ps and meets setup after the clock tree (+10.1 ps at SS), and, with the global-route
 adjustment lowered to 0.15, routes globally with no overflow at -27.2 ps of setup at SS (runs/15).
 Its detailed route was running at landing. The ECO stage
-(`make eco`) crashes in its detailed route and is open (runs/15), so `make signoff` does not yet reach
-GDS from a clean checkout.
+(`make eco`) crashes in its detailed route and is open (runs/15), so `make final` and `make signoff`
+stop there whenever the routed database misses timing, slew or capacitance; run probe's GDS was
+streamed from its routed database by the committed `flow/final.tcl`, without an ECO.
 
 RTL freeze: declared at commit 66bfce6 (see the specification, section Status). Later RTL changes
 need a reason from a report, a review finding or a failing test.
