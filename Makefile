@@ -25,7 +25,7 @@ GROUTE_INPUTS := $(FLOW_DIR)/clock/$(DESIGN).odb flow/settings.tcl flow/setup.tc
   flow/global_route.tcl constraints/func.sdc
 ROUTE_INPUTS := $(FLOW_DIR)/groute/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/route.tcl \
   constraints/func.sdc
-ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/eco.tcl \
+ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/eco.tcl flow/eco_vt.tcl \
   constraints/func.sdc
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/final.tcl flow/stream_gds.py
 

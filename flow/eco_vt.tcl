@@ -1,0 +1,216 @@
+# Threshold-voltage ECO on the routed database
+# The kit's LVT and RVT cells of one name share their outline, pins and
+# blockages (their LEFs differ only in the implant layers), so a swap between
+# the two flavors changes no placement and no wire: the routed database keeps
+# every route, the clock nets among them. Setup is repaired by swapping RVT
+# cells on the failing paths to LVT; hold by swapping LVT cells on the failing
+# paths, the launching flop first, to RVT where the setup slack through them
+# allows it.
+
+# the cell of the other flavor, or "" where there is none
+proc vt_twin {master to} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base from]} {
+    return ""
+  }
+  if {$from eq $to} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_$to
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+# instances are the timer's handles, which stay valid across swaps
+proc vt_master {inst} {
+  return [[sta::sta_to_db_inst $inst] getMaster]
+}
+
+# swap one instance and note it
+proc vt_swap {inst to} {
+  set master [[vt_master $inst] getName]
+  set twin [vt_twin $master $to]
+  if {$twin eq ""} {
+    return 0
+  }
+  replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+  lappend ::vt_swaps [list $inst $master $twin]
+  return 1
+}
+
+# take the last swap back
+proc vt_undo {} {
+  lassign [lindex $::vt_swaps end] inst master twin
+  replace_cell $inst [lindex [get_lib_cells */$master] 0]
+  set ::vt_swaps [lrange $::vt_swaps 0 end-1]
+}
+
+proc vt_is_sequential {inst} {
+  set master [vt_master $inst]
+  return [expr {[$master isSequential] || [string match ICG* [$master getName]]}]
+}
+
+# a cell that drives a clock net: the tree's buffers and the clock gates, which
+# a path through a clock-gate enable or a macro's clock pin can list
+proc vt_drives_clock {inst} {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return [string match ICG* [[vt_master $inst] getName]]
+}
+
+# the path ends within a margin at some corners, as a dict from endpoint pin
+# to the instances on its worst path; read at once, since a timing update
+# frees the path objects
+proc vt_path_ends {kind corners margin} {
+  set ends [dict create]
+  foreach corner $corners {
+    foreach path_end [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      set endpoint [$path_end pin]
+      if {![dict exists $ends $endpoint]} {
+        dict set ends $endpoint [vt_path_insts $path_end]
+      }
+    }
+  }
+  return $ends
+}
+
+# the instances that drive the data path of a path end, from the launching
+# flop (first) to the last gate before the endpoint
+proc vt_path_insts {path_end} {
+  set insts {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port] || ![$pin is_driver]} {
+      continue
+    }
+    set inst [$pin instance]
+    if {[lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc vt_worst {corner kind} {
+  return [sta::worst_slack -corner $corner -$kind]
+}
+
+# setup: RVT to LVT on every combinational cell of each path end within the
+# margin at the slow corner, a round at a time, until none is left or no cell
+# on them is RVT
+proc vt_repair_setup {margin rounds} {
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [vt_path_ends max {slow} $margin]
+    set swapped 0
+    dict for {endpoint insts} $ends {
+      foreach name $insts {
+        if {[vt_is_sequential $name] || [vt_drives_clock $name]} {
+          continue
+        }
+        incr swapped [vt_swap $name L]
+      }
+    }
+    incr total $swapped
+    puts [format "eco vt: setup round %d, %d path ends within %.0f ps, %d cells to LVT, setup WNS %.1f ps" \
+      $round [dict size $ends] $margin $swapped [vt_worst slow max]]
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $total
+}
+
+# worst setup slack through an instance's output pins
+proc vt_setup_through {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# worst hold slack at an instance's input pins and at the endpoint
+proc vt_hold_at {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# hold: on each path end within the margin at either corner, LVT to RVT on
+# the launching flop and then the gates of the path, one cell at a time; a
+# swap stays only if the endpoint's hold slack rises, the setup slack through
+# the cell stays above the setup margin and the cell's own inputs keep their
+# hold slack above the hold margin
+proc vt_repair_hold {hold_margin setup_margin rounds} {
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [vt_path_ends min {slow fast} $hold_margin]
+    set swapped 0
+    set left 0
+    dict for {endpoint insts} $ends {
+      set before [vt_hold_at [list $endpoint]]
+      if {$before >= $hold_margin} {
+        continue
+      }
+      foreach name $insts {
+        if {[vt_drives_clock $name]} {
+          continue
+        }
+        set inputs [get_pins -of_objects $name -filter "direction == input"]
+        set inputs_before [vt_hold_at $inputs]
+        if {![vt_swap $name R]} {
+          continue
+        }
+        set after [vt_hold_at [list $endpoint]]
+        set setup [vt_setup_through $name]
+        set inputs_after [vt_hold_at $inputs]
+        if {$after > $before && $setup >= $setup_margin
+            && ($inputs_after >= $hold_margin || $inputs_after >= $inputs_before)} {
+          incr swapped
+          set before $after
+          if {$after >= $hold_margin} {
+            break
+          }
+        } else {
+          vt_undo
+        }
+      }
+      if {$before < $hold_margin} {
+        incr left
+        puts [format "eco vt: hold at %s stays at %.1f ps" [get_full_name $endpoint] $before]
+      }
+    }
+    incr total $swapped
+    puts [format "eco vt: hold round %d, %d path ends within %.0f ps, %d cells to RVT, %d left;\
+      hold WNS slow %.1f, fast %.1f ps" $round [dict size $ends] $hold_margin $swapped $left \
+      [vt_worst slow min] [vt_worst fast min]]
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $total
+}
+
+# write the swaps, one line each: instance, master before, master after
+proc vt_write_swaps {file} {
+  set out [open $file w]
+  foreach swap $::vt_swaps {
+    lassign $swap inst master twin
+    puts $out "[get_full_name $inst] $master $twin"
+  }
+  close $out
+}
