@@ -4,36 +4,36 @@ idetx closure report
 
 idetx, the transmit integrity engine of the host port, is hardened as one flat level in ASAP7 at 1.0 GHz,
 with seven SRAM macros and about 80,000 placed cells on a die of 257.094 x 172.800 um. Its final layout
-was judged by the whole sign-off run r18, whose figures open this report. The SRAM macros come with
+was judged by the whole sign-off run r19, whose figures open this report. The SRAM macros come with
 typical-only views, so every timing path through a macro, the macro power and the IR drop are estimates,
 and they are marked as such where they appear.
 
-Final figures (run r18)
+Final figures (run r19)
 =======================
 
-Every figure in this section comes from sign-off run r18 unless its row names the project's own check
+Every figure in this section comes from sign-off run r19 unless its row names the project's own check
 that measured it on the same database.
 
-.. list-table:: Run (run r18)
+.. list-table:: Run (run r19)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - value
    * - run
-     - r18
+     - r19
    * - commit of the flow and constraints
-     - e73dac5
+     - 61a89c4 (the ECO stage's LVT/RVT swaps on run r18's routed database)
    * - commit of the RTL
      - f303e1a
    * - command
-     - ``make final``, ``make views``, then ``signoff run signoff/idetx.toml -j 14 --out build/signoff/r18``
+     - ``make final``, ``make handoff-views`` (views committed), then ``signoff run signoff/idetx.toml -j 8 --out build/signoff/r19``
    * - verdict
-     - FAIL: 23 checks passed; slack and record open; constrained and exceptions failed; ir, clocks and sdc failed only on stale pending rows, since removed
+     - FAIL: 26 checks passed; slack failed only on its stale pending row, since removed (every slack item passed); constrained, exceptions and record open
    * - rows left in the pending list
-     - slack, constrained, exceptions, record
+     - constrained, exceptions, record
 
-.. list-table:: Timing (run r18)
+.. list-table:: Timing (run r19)
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -44,41 +44,31 @@ that measured it on the same database.
      - FF
    * - setup WNS, func (ps)
      - 0 or more
-     - -15.8
+     - +2.7
      - +219.5
      - +283.2
    * - setup TNS, func (ps)
      - 0
-     - -130.1
      - 0
-     - 0
-   * - setup endpoints that miss, func
-     - 0
-     - 17 of 26,806
      - 0
      - 0
    * - hold WNS, func (ps)
      - 0 or more
-     - -7.4
-     - -2.4
-     - -3.8
-   * - hold endpoints that miss, func
-     - 0
-     - 6
-     - 2
-     - 5
+     - +11.5
+     - +7.7
+     - +3.7
    * - setup WNS, shift (ps)
      - 0 or more
-     - +200.6
+     - +202.3
      - +445.8
      - +583.0
    * - hold WNS, shift (ps)
      - 0 or more
-     - -7.4
-     - -2.4
-     - -3.8
+     - +11.5
+     - +7.7
+     - +3.7
 
-.. list-table:: Worst paths (run r18)
+.. list-table:: Worst paths (run r19)
    :header-rows: 1
    :widths: 24 56 20
 
@@ -86,22 +76,23 @@ that measured it on the same database.
      - startpoint to endpoint
      - slack (ps)
    * - setup, func, SS
-     - ``u_ll_tx.g_lane[5].send_slot_copy[0]`` to ``ll_data[140]``
-     - -15.8
+     - ``u_tag_queue.tag_read[0]`` to the enable of ``u_tag_queue.g_context_entry[3].u_entry_gate.u_icg``
+     - +2.7
    * - hold, func, FF
-     - ``u_txbuf.g_queue[0].g_entry[3].entry_word[49]`` to ``u_txbuf.g_queue[0].mac_wait_word[48]/SI``
-     - -3.8
+     - ``mac_addr[5]`` to ``product_odd[17]/SI``
+     - +3.7
    * - setup, shift, SS
-     - ``rst_n`` to ``u_descq.g_row[1].u_gate.u_icg/ENA``
-     - +200.6
+     - ``rst_n`` to ``u_ll_tx.g_slot[1].u_word_gate.u_icg_clone7/ENA``
+     - +202.3
    * - hold, shift, FF
-     - ``u_txbuf.g_queue[0].g_entry[3].entry_word[49]`` to ``u_txbuf.g_queue[0].mac_wait_word[48]/SI``
-     - -3.8
+     - ``mac_addr[5]`` to ``product_odd[17]/SI``
+     - +3.7
 
-A path that starts or ends at an SRAM macro is an estimate. The worst hold path at SS and TT runs from
-``u_passthru.stage_a_data[63]`` to the scan input of ``u_passthru.stage_a_data[69]``.
+A path that starts or ends at an SRAM macro is an estimate. The worst hold path at SS runs from
+``ctx_ekj0[17]`` to the scan input of ``product_even[222]``, and at TT from ``u_cipher.carry[75]`` to the
+scan input of ``u_cipher.carry[33]``.
 
-.. list-table:: Clock arrival and skew (run r18)
+.. list-table:: Clock arrival and skew (run r19)
    :header-rows: 1
    :widths: 40 18 14 14 14
 
@@ -131,7 +122,7 @@ A path that starts or ends at an SRAM macro is an estimate. The worst hold path 
      - 4.4
      - 2.4
 
-.. list-table:: Clock tree (run r18)
+.. list-table:: Clock tree (run r19)
    :header-rows: 1
    :widths: 50 20 30
 
@@ -148,14 +139,14 @@ A path that starts or ends at an SRAM macro is an estimate. The worst hold path 
      - 0
      - 0 of 12,699
 
-.. list-table:: Power on the sustained workload, func, SS (run r18)
+.. list-table:: Power on the sustained workload, func, SS (run r19)
    :header-rows: 1
    :widths: 60 40
 
    * - part
      - mW
    * - total
-     - 72.9
+     - 73.0
    * - clock network
      - 8.1
    * - registers
@@ -167,7 +158,7 @@ A path that starts or ends at an SRAM macro is an estimate. The worst hold path 
    * - leakage, included above
      - 1.7
 
-.. list-table:: Static IR drop at SS (run r18)
+.. list-table:: Static IR drop at SS (run r19)
    :header-rows: 1
    :widths: 14 14 18 18 36
 
@@ -180,12 +171,12 @@ A path that starts or ends at an SRAM macro is an estimate. The worst hold path 
      - 3%
      - 2.33
      - 14.6
-     - see ``build/signoff/r18/ir/VDD.voltage.csv``
+     - see ``build/signoff/r19/ir/VDD.voltage.csv``
    * - ``VSS``
      - 3%
      - 2.00
      - 12.6
-     - see ``build/signoff/r18/ir/VSS.voltage.csv``
+     - see ``build/signoff/r19/ir/VSS.voltage.csv``
 
 The drop is computed with each supply ideal at the bumps of the array below, three feed points along each
 16 um pad (its center and 6 um either side), and with 3 mW for each ``fakeram_256x128`` and 2 mW for the
@@ -210,7 +201,7 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 41.0, 91.1, 141.1, 191.1, 241.1
      - 48.9, 98.9, 148.9
 
-.. list-table:: Physical checks (run r18)
+.. list-table:: Physical checks (run r19)
    :header-rows: 1
    :widths: 60 15 25
 
@@ -242,7 +233,7 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 0
      - 0
 
-.. list-table:: Size (run r18)
+.. list-table:: Size (run r19)
    :header-rows: 1
    :widths: 55 20 25
 
@@ -280,7 +271,7 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - under 8%
      - 5.64%
 
-.. list-table:: Bench and verification (run r18)
+.. list-table:: Bench and verification (run r19)
    :header-rows: 1
    :widths: 55 20 25
 
@@ -333,53 +324,61 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
 How closure got there
 =====================
 
-Three whole sign-off runs came before r18. Run probe judged a layout routed from a global route that had
-failed its own setup floor, with no ECO stage (RTL 4e68e61, flow 96c6fab, run record *First detailed
+Three whole sign-off runs came before r18, and run r19 judged r18's routed database after the ECO
+stage. Run probe judged a layout routed from a global route that had failed its own setup floor, with no ECO stage (RTL 4e68e61, flow 96c6fab, run record *First detailed
 route, GDS and whole sign-off run*). Runs r16route and r16eco judged the layout of RTL 66bfce6, the first
 on its routed database (commit e9b04ca) and the second on the database of the ECO stage (commit 60f2f54),
 as told in the run record *Second whole sign-off run, the ECO stage and the final-netlist bench*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 28 14 14 15 14 15
 
    * - figure
      - probe
      - r16route
-     - r16eco (before)
-     - r18 (after)
+     - r16eco
+     - r18
+     - r19 (ECO)
    * - setup WNS, func SS (ps), endpoints
      - -69.1, 124
      - -43.8, 48
      - -17.5, 15
      - -15.8, 17
+     - +2.7, 0
    * - setup TNS, func SS (ps)
      - -2,412.6
      - -540.9
      - -86.4
      - -130.1
+     - 0
    * - hold WNS, FF (ps), endpoints
      - -10.3, 26
      - -17.3, 183
      - -5.0, 16
      - -3.8, 5 (SS -7.4, 6)
+     - +3.7, 0 (SS +11.5)
    * - ``clk`` mean arrival and skew at SS (ps)
      - 445, 116
      - 423, 71
      - 422, 65
+     - 468, 136
      - 468, 136
    * - port registers from the mean (ps)
      - 59.4
      - 39.5
      - 33.4
      - 37.4
+     - 37.4
    * - clock slew at TT (ps)
      - 46.3
      - 52.1
      - 62.3
      - 43.4
+     - 43.4
    * - slew misses after routing, SS
      - 68 pins
+     - 0
      - 0
      - 0
      - 0
@@ -388,35 +387,42 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 0
      - 0
      - 0
+     - 0
    * - static IR drop, ``VDD`` and ``VSS`` (estimate)
      - not run
      - 5.22%, 8.05%
      - 5.22%, 8.07%
+     - 2.33%, 2.00%
      - 2.33%, 2.00%
    * - power on the workload (mW, estimate)
      - not run
      - 71.6
      - 71.6
      - 72.9
+     - 73.0
    * - final-netlist bench runs that fail in sign-off
      - 12 of 12
      - 8 of 12
      - 8 of 12
+     - 0 of 12
      - 0 of 12
    * - scan ports in func (sdc; constrained and exceptions in r18)
      - fail
      - fail
      - fail
      - sdc passes; constrained, exceptions fail
+     - sdc passes; constrained, exceptions fail
    * - placed cells
      - 80,466
      - 81,807
      - 82,215
      - 79,051
+     - 79,051
    * - mutants caught, all and control
      - 96.7%, 80%
      - 96.7%, 85%
      - 96.7%, 85%
+     - 96.7%, 90%
      - 96.7%, 90%
 
 Setup
@@ -439,8 +445,19 @@ of that register, which loads the same value in every cycle (commit f303e1a). In
 pins and reaches at most 128 bits. ``flush_pending`` drove 133 pins, and each copy now drives at most 37.
 The copies cost 30 flops and about 980 cells. Run r18 then missed by 15.8 ps on 17 endpoints from
 the copies to ``ll_data``, against 17.5 ps on 15 in r16eco, with its routed database judged as routed
-(global route -24.8 ps, detailed route -15.8 ps). None of the three ECOs tried on it ran through with a
-better result (see Open items).
+(global route -24.8 ps, detailed route -15.8 ps). None of the three ECOs first tried on it, each of
+which placed new cells and routed again, ran through with a better result (run record *Closure run
+r18*).
+
+The worst paths were built of RVT cells: eleven of the twelve cells after ``send_slot_copy[0]`` of lane
+5 on the way to ``ll_data[140]`` were RVT, three of them placement buffers of 100 to 130 ps. The kit's
+LVT and RVT cells of one name share outline, pins and blockages, so the ECO stage now swaps the
+combinational cells of each path within 8 ps at SS from RVT to LVT on the routed database, with no
+cell moved and no wire changed (``flow/eco_vt.tcl``, commit 723917f; run record *Threshold-voltage
+ECO on the routed database*). On r18's database it swapped 179 cells and took setup at SS from -15.8
+to +2.7 ps; sign-off run r19 read the same +2.7 ps. The last path within the margin runs from
+``u_tag_queue.tag_read[0]`` to a clock-gate enable, all LVT already, whose gate is clocked 216 ps
+before the launching flop.
 
 Hold and hold cells
 -------------------
@@ -457,6 +474,12 @@ cells in place of 9,936 buffers, 5.09% of cell area against 5.89%, and setup at 
 of them HB4xp67), of which 4,459 end on scan inputs, 98 on macro pins and 2,294 on functional pins. The
 scan inputs take most of them because adjacent flops of a chain hang on different clock-gate clones,
 whose clocks the tree leaves tens of picoseconds apart.
+
+Run r18 still missed hold by 7.4 ps at SS, 2.4 ps at TT and 3.8 ps at FF, on flop-to-scan-input paths
+with no cell between, whose capture flops the tree clocks up to 92 ps after the launching ones. The ECO
+stage now swaps the launching flop, or a gate of such a path, from LVT to RVT where the setup slack
+through it stays at 8 ps or more (65 cells on r18's database); run r19 met hold by +11.5 ps at SS,
++7.7 ps at TT and +3.7 ps at FF, with no hold cell added.
 
 Clock tree
 ----------
@@ -544,19 +567,8 @@ power.
 Open items
 ==========
 
-Each item below stands in the pending list with its figure and cause, as left by run r18.
-
-Setup and hold (slack)
-   Setup at SS misses by 15.8 ps on 17 endpoints, from the copies of ``u_ll_tx.send_slot`` to
-   ``ll_data``. Each copy still selects 128 of the 256 bits, and the routed database is judged without an
-   ECO. Hold misses on scan inputs, by 7.4 ps at SS on 6 endpoints of the pass-through registers, 2.4 ps
-   at TT and 3.8 ps at FF. Three ECOs were tried on the routed database of r18 (run record *Closure run
-   r18*). Keeping the clock nets' wires through a full reroute ended in ``DRT-0206``. An incremental
-   repair that keeps every untouched route met +8.5 ps and +8.0 ps on its estimates, but its detailed
-   route did not run through in the time there was. The full reroute of record 17 with larger margins
-   took setup to -114.0 ps, because hold repair put a 191 ps hold cell on a clock-gate enable path. So
-   the ECO stage passes the routed database through. The next steps are an ECO that keeps the routed
-   wires and holds setup at SS, and narrower copies of the aligner's select.
+Each item below stands in the pending list with its figure and cause, as left by run r19. Setup and
+hold, open after r18, are met in r19 (see Setup, and Hold and hold cells).
 
 Scan-port constraints (constrained, exceptions)
    The specification gives ``scan_in`` and ``scan_out`` no budget in the functional mode, where

@@ -30,3 +30,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 18d-route-r18,2026-12-26,10b280a,route,-15.8,-130.1,-7.4,0,79051,21706,51,0
 18e-eco-reroute-r18,2026-12-26,c20d948,eco,-114.0,-8013.0,-14.4,0,80047,21808,51,
 18f-signoff-r18,2026-12-26,e73dac5,final,-15.8,-130.1,-7.4,0,79051,21706,51.0,0
+20a-eco-vt-r19,2026-12-26,723917f,eco,2.7,0.0,3.7,0,79051,21706,51,0
+20b-signoff-r19,2026-12-26,61a89c4,final,2.7,0.0,3.7,0,79051,21706,51.0,0

@@ -1,0 +1,92 @@
+Threshold-voltage ECO on the routed database: runs r19 and r19rec
+=================================================================
+
+Run r18 (record *Closure run r18*) missed setup at SS by 15.8 ps on 17 endpoints, from the copies of
+``u_ll_tx.send_slot`` to ``ll_data``, and hold by 7.4 ps at SS, 2.4 ps at TT and 3.8 ps at FF on scan
+inputs. Every ECO tried on its routed database placed new cells and routed again, and each lost more
+than it gained: the full reroute made setup -114.0 ps, and the incremental routes of the changed nets
+left 535 to 1,649 router violations. So the ECO stage passed the routed database through.
+
+Cause and repair
+----------------
+
+The worst setup paths were built of RVT cells: on the path from ``send_slot_copy[0]`` of lane 5 to
+``ll_data[140]``, eleven of the twelve cells after the flop were RVT, among them three placement
+buffers of 100 to 130 ps each. The hold misses were flop-to-scan-input paths with no cell between,
+launched by LVT flops whose capture flops the tree clocks up to 92 ps later (for example leaf 81
+against leaf 76, behind ``max_length10466``).
+
+The kit's LVT and RVT cells of one name differ only in the implant layers of their LEF (the outline,
+pins and blockages are equal; compared for ``SDFHx1``, ``BUFx12f`` and ``NAND2x1``), so a swap between
+the two flavors moves no cell and changes no wire, the clock nets included. ``flow/eco_vt.tcl`` does
+that on the route stage's extracted wires:
+
+* setup: every combinational cell that is not on a clock net, on each path end within 8 ps at SS,
+  goes from RVT to LVT, a round at a time;
+* hold: on each path end within 4 ps at SS or FF, the launching flop and then the gates of the path
+  go from LVT to RVT one at a time; a swap stays only if the endpoint's hold slack rises, the setup
+  slack through the cell stays at 8 ps or more and the cell's own inputs keep their hold slack;
+* no cell of the clock tree and no clock gate is swapped (a first trial swapped ``delaybuf_23_clk``
+  and ``clkbuf_1_1__f_u_ghash_acc.mac_clk_clone3``, which lie on paths to clock-gate enables; such
+  cells are now left out).
+
+The stage writes the database before any extraction in its session, as before, and lists the swaps
+in ``build/flow/eco/vt_swaps.txt``. SLVT is not used, so the GDS stream, the views and the gate-level
+models need no third flavor.
+
+``make eco`` on run r18's routed database (commit 723917f, 14 threads, 240 s)::
+
+   eco: before, setup WNS slow -15.8 ps, hold WNS slow -7.4, fast -3.8 ps
+   eco vt: setup round 0, 34 path ends within 8 ps, 179 cells to LVT, setup WNS 2.7 ps
+   eco vt: setup round 1, 1 path ends within 8 ps, 0 cells to LVT, setup WNS 2.7 ps
+   eco vt: hold round 0, 67 path ends within 4 ps, 64 cells to RVT, 2 left; hold WNS slow 11.5, fast 2.4 ps
+   eco vt: hold round 1, 2 path ends within 4 ps, 1 cells to RVT, 1 left; hold WNS slow 11.5, fast 3.7 ps
+   eco vt: hold round 2, 1 path ends within 4 ps, 0 cells to RVT, 1 left; hold WNS slow 11.5, fast 3.7 ps
+   eco: 179 cells to LVT, 65 to RVT; setup WNS slow 2.7 ps, hold WNS slow 11.5, fast 3.7 ps
+   eco slow: setup WNS 2.7 ps, TNS 0.0 ps, hold WNS 11.5 ps      (extracted after writing)
+   eco fast: setup WNS 253.0 ps, TNS 0.0 ps, hold WNS 3.7 ps
+
+Two ends stay inside the margins, both with positive slack. The setup end within 8 ps is the path
+from ``u_tag_queue.tag_read[0]`` to the enable of the clock gate of ``g_context_entry[3]`` (+2.7 ps),
+whose cells are all LVT already; its capture clock gate is clocked 216 ps before the launching flop,
+the early gated leaves noted in record 18. The hold end is ``product_odd[17]`` (SI, +3.7 ps at FF),
+whose launching flop ``mac_addr[5]`` has too little setup slack to go to RVT.
+
+The same repair run a second time on the stage's own output (scratch script on
+``build/flow/eco/idetx.odb`` with its SPEF) swapped nothing::
+
+   eco vt: setup round 0, 1 path ends within 8 ps, 0 cells to LVT, setup WNS 2.7 ps
+   eco vt: hold round 0, 1 path ends within 4 ps, 0 cells to RVT, 1 left; hold WNS slow 11.5, fast 3.7 ps
+
+Sign-off run r19
+----------------
+
+``make final``, ``make handoff-views`` (views rebuilt and committed, 61a89c4) and
+``signoff run signoff/idetx.toml -j 8 --out build/signoff/r19`` on commit 61a89c4::
+
+   FAIL  slack        42 of 43 items passed, 598 s
+           fail pending/*: nothing fails under the pending row idetx:slack: remove the row
+   SIGNOFF FAIL idetx (not signed off): 26 passed; failed: slack; open: constrained, exceptions, record; not applicable: frozen, antenna, levels, faults
+
+Every slack item passed; the only failure was the stale pending row, which was removed.
+
+========================================  ====================  ====================
+figure                                    r18 (routed, no ECO)  r19 (Vt ECO)
+========================================  ====================  ====================
+setup, func, SS                           -15.8 ps (17)         +2.7 ps
+setup, func, TT / FF                      +219.5 / +283.2 ps    +219.5 / +283.2 ps
+hold, func and shift, SS                  -7.4 ps (6)           +11.5 ps
+hold, func and shift, TT                  -2.4 ps (2)           +7.7 ps
+hold, func and shift, FF                  -3.8 ps (5)           +3.7 ps
+setup, shift, SS                          +200.6 ps             +202.3 ps
+clock slew, TT                            43.4 ps               43.4 ps
+port-register skew, SS / TT / FF          37.4 / 26.9 / 22.7    37.4 / 26.9 / 22.7
+IR drop VDD / VSS                         2.33% / 2.00%         2.33% / 2.00%
+power                                     72.9 mW               73.0 mW
+cell area                                 12,402 um2            12,402 um2
+DRC, LVS, router violations               0, pass, 0            0, pass, 0
+gatesim (sign-off), make gate-sim         24/24, 24/24          24/24, 24/24
+========================================  ====================  ====================
+
+``make gate-sim`` (kit cell models, 4 threads) on r19's final netlist: ``gate_cone: PASS``,
+``gate_sim: 24 passed, 0 failed``.

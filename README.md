@@ -104,5 +104,5 @@ committed.
 | `make ir-estimate` | the flow's static IR estimate of the grid on the placed database |
 
 `THREADS` (8) pins the stages up to global route, `ROUTE_THREADS` (14) detailed routing and
-`ECO_THREADS` (7) the ECO, since results repeat exactly only at a fixed count. A whole `make signoff`
+`ECO_THREADS` (14) the ECO, since results repeat exactly only at a fixed count. A whole `make signoff`
 from an empty `build/` takes about three and a half hours on 15 cores, most of it in detailed routing, sign-off and `make gate-sim`. The run records are in [runs/](runs/runs.csv).
