@@ -1,6 +1,6 @@
 # Timing ECO on the routed database of idetx
 # Reads the routed database with the route stage's extracted wires and repairs
-# setup and hold by threshold-voltage swaps alone (flow/eco_vt.tcl): LVT and
+# slew, setup and hold by threshold-voltage swaps alone (flow/eco_vt.tcl): LVT and
 # RVT cells of one name share outline, pins and blockages, so no cell moves
 # and no wire changes, the clock nets included. The swaps are listed in
 # build/flow/eco/vt_swaps.txt. With no miss within the margins, the routed
@@ -26,6 +26,9 @@ file mkdir $build_dir/$stage
 # small change of pin capacitance between flavors.
 set eco_setup_margin 8
 set eco_hold_margin 4
+# Sign-off found a slew of 320.5 ps against 320 at FF on a scan-enable pin of
+# a clock gate, after an ECO that judged timing alone (run r20).
+set eco_slew_margin 10
 
 load_design $build_dir/route/$design.odb
 set ::clock_tree_built 1
@@ -43,7 +46,8 @@ puts [format "eco: before, setup WNS slow %.1f ps, hold WNS slow %.1f, fast %.1f
   [vt_worst slow max] [vt_worst slow min] [vt_worst fast min]]
 
 set ::vt_swaps {}
-set to_lvt [vt_repair_setup $eco_setup_margin 4]
+set slew_lvt [vt_repair_slew $eco_slew_margin]
+set to_lvt [expr {$slew_lvt + [vt_repair_setup $eco_setup_margin 4]}]
 set to_rvt [vt_repair_hold $eco_hold_margin $eco_setup_margin 4]
 vt_write_swaps $build_dir/$stage/vt_swaps.txt
 puts [format "eco: %d cells to LVT, %d to RVT; setup WNS slow %.1f ps, hold WNS slow %.1f, fast %.1f ps" \

@@ -5,7 +5,8 @@
 # every route, the clock nets among them. Setup is repaired by swapping RVT
 # cells on the failing paths to LVT; hold by swapping LVT cells on the failing
 # paths, the launching flop first, to RVT where the setup slack through them
-# allows it.
+# allows it. A driver whose load pins come near the slew limit goes from RVT
+# to LVT as well.
 
 # the cell of the other flavor, or "" where there is none
 proc vt_twin {master to} {
@@ -124,6 +125,65 @@ proc vt_repair_setup {margin rounds} {
     }
   }
   return $total
+}
+
+# the pins that a max-slew report lists, with the report's limit
+proc vt_slew_report {violators} {
+  if {$violators} {
+    with_output_to_variable report { report_check_types -max_slew -violators }
+  } else {
+    with_output_to_variable report { report_check_types -max_slew }
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit slew slack]} {
+      lappend pins [list $name $limit $slew]
+    }
+  }
+  return $pins
+}
+
+# slew: the driver of each pin whose slew comes within the margin of its
+# limit goes from RVT to LVT, which drives harder. The limit is tightened by
+# the margin for the report alone, and set back afterwards.
+proc vt_repair_slew {margin} {
+  set worst [lindex [vt_slew_report 0] 0]
+  if {$worst eq ""} {
+    error "eco vt: the max-slew report gave no pin"
+  }
+  set limit [lindex $worst 1]
+  set_max_transition [expr {$limit - $margin}] [current_design]
+  set near [vt_slew_report 1]
+  # the drivers of the listed pins, each once
+  set drivers {}
+  foreach entry $near {
+    set pin [get_pins -quiet [lindex $entry 0]]
+    if {$pin eq ""} {
+      # a port
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$driver instance]
+      if {[lsearch -exact $drivers $inst] < 0 && ![vt_drives_clock $inst]} {
+        lappend drivers $inst
+      }
+    }
+  }
+  set swapped 0
+  foreach inst $drivers {
+    if {[vt_swap $inst L]} {
+      incr swapped
+      puts "eco vt: slew, driver [get_full_name $inst] to LVT"
+    } else {
+      puts "eco vt: slew, driver [get_full_name $inst] has no faster flavor"
+    }
+  }
+  set after [llength [vt_slew_report 1]]
+  set_max_transition $limit [current_design]
+  set worst [lindex [vt_slew_report 0] 0]
+  puts [format "eco vt: slew, %d pins within %.0f ps of %.0f ps, %d drivers to LVT; then %d pins, worst %.1f ps at %s" \
+    [llength $near] $margin $limit $swapped $after [lindex $worst 2] [lindex $worst 0]]
+  return $swapped
 }
 
 # worst setup slack through an instance's output pins
