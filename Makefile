@@ -129,6 +129,8 @@ test:
 
 # testbench, coverage and mutants through sign-off
 SIGNOFF_CORES ?= 6
+# more options of the whole sign-off run, such as --record
+SIGNOFF_ARGS ?=
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
 
@@ -142,7 +144,7 @@ SIGNOFF_CHECKS := check-floorplan own-checks check-views gate-sim
 # The checks run even when sign-off fails, and either failure fails the target.
 signoff: handoff-views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --keep-going $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 

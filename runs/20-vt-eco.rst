@@ -90,3 +90,63 @@ gatesim (sign-off), make gate-sim         24/24, 24/24          24/24, 24/24
 
 ``make gate-sim`` (kit cell models, 4 threads) on r19's final netlist: ``gate_cone: PASS``,
 ``gate_sim: 24 passed, 0 failed``.
+
+Run r19rec
+----------
+
+``signoff run signoff/idetx.toml -j 8 --record --out build/signoff/r19rec`` on the same database
+(commit 61a89c4, slack row removed) wrote 21 figures to ``runs/signoff.csv``::
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row idetx:record: remove the row
+           note: 21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL idetx (not signed off): 27 passed; failed: record; open: constrained, exceptions; not applicable: frozen, antenna, levels, faults
+
+The record row was then removed (commit 6d56d45).
+
+Rebuild from a clean checkout: run r20
+--------------------------------------
+
+``make signoff`` in a fresh clone of 61a89c4 with an empty ``build/`` (the clone was moved to 6d56d45,
+which changes no stage input, before its sign-off step began). The synthesized netlist and the logs
+of the floorplan, placement and scan stages equal those of r18's build; the clock stage's log differs
+in one line, the wire length after ``optimize_mirroring`` (633,874.1 against 633,874.3 um), and from
+there the global route differs (79,050 cells against 79,051; setup TNS -298.9 against -297.4 ps). The
+stock tools at a fixed thread count therefore do not repeat exactly. Route and ECO of r20::
+
+   route slow: setup WNS -17.2 ps, TNS -145.4 ps, hold WNS -6.3 ps
+   route fast: setup WNS 252.5 ps, TNS 0.0 ps, hold WNS -4.3 ps
+   eco: 235 cells to LVT, 95 to RVT; setup WNS slow 1.9 ps, hold WNS slow 8.9, fast 3.5 ps
+
+Sign-off in the same ``make signoff`` (``-j 6``)::
+
+   FAIL  rebuilt      1 of 7 items passed, 7 s
+           fail views/idetx_func_SS.lib: 2872 entries differ from build/flow/handoff/idetx_func_SS.lib: idetx/aes_ks_ready/capacitance (2.6161 against 2.6796), ...
+   FAIL  electrical   11 of 13 items passed, 696 s
+           fail slew/func/FF: 1 pins over; worst u_lane_odd.u_stage1_gate.u_icg_clone63/SE 0.3205 ns (at most 0.32)
+           fail slew/shift/FF: 1 pins over; worst u_lane_odd.u_stage1_gate.u_icg_clone63/SE 0.3205 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 699 s
+   SIGNOFF FAIL idetx (not signed off): 26 passed; failed: electrical, rebuilt; open: constrained, exceptions; not applicable: frozen, antenna, levels, faults
+
+Every slack item passed (setup +1.9 ps at SS; hold +8.9, +7.1 and +3.5 ps at SS, TT and FF), and
+``record`` passed against r19rec's figures (setup slack 1.9 against 2.7 ps, within 20 ps). Two causes:
+
+* ``rebuilt``: the committed Liberty models were r19's, and r20's routes give other port capacitances
+  and arcs (2.6161 against 2.6796 fF on ``aes_ks_ready``). The committed views can match only the
+  build that wrote them.
+* ``electrical``: the scan-enable net from ``wire10386`` (BUFx24, RVT) to 38 clock-gate SE pins came
+  out longer than in r18, and its last pin reached 320.5 ps at FF (the flow's own report read
+  320.52 ps). The ECO had judged timing alone. It now also lists every pin within 10 ps of the slew
+  limit and swaps the drivers to LVT first (commit 428f62d). On r20's routed database::
+
+     eco vt: slew, driver wire10386 to LVT
+     eco vt: slew, 12 pins within 10 ps of 320 ps, 1 drivers to LVT; then 10 pins, worst 319.4 ps at u_lane_odd.u_stage1_gate.u_icg_clone63/SE
+
+  The wire, not the driver, sets most of that slew, so the margin left is 0.6 ps. A wider margin
+  needs the net buffered before routing (``repair_design`` with a slew margin at global route), which
+  changes every stage from there on and was not run.
+
+The project's checks of that ``make signoff`` were stopped during the scan shift, since the ECO had
+changed; ``check-floorplan``, and of the own checks ``slvt``, ``hold_buffers``, ``overflow``,
+``utilization``, ``clock`` and ``four_state``, had passed by then. ``check-views`` and ``gate-sim``
+did not run.
