@@ -4,36 +4,37 @@ idetx closure report
 
 idetx, the transmit integrity engine of the host port, is hardened as one flat level in ASAP7 at 1.0 GHz,
 with seven SRAM macros and about 80,000 placed cells on a die of 257.094 x 172.800 um. Its final layout
-was judged by the whole sign-off run r19, whose figures open this report. The SRAM macros come with
+was judged by the whole sign-off run r21, made by ``make signoff`` on a build rebuilt from an empty
+``build/``, whose figures open this report. The SRAM macros come with
 typical-only views, so every timing path through a macro, the macro power and the IR drop are estimates,
 and they are marked as such where they appear.
 
-Final figures (run r19)
+Final figures (run r21)
 =======================
 
-Every figure in this section comes from sign-off run r19 unless its row names the project's own check
+Every figure in this section comes from sign-off run r21 unless its row names the project's own check
 that measured it on the same database.
 
-.. list-table:: Run (run r19)
+.. list-table:: Run (run r21)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - value
    * - run
-     - r19
+     - r21
    * - commit of the flow and constraints
-     - 61a89c4 (the ECO stage's LVT/RVT swaps on run r18's routed database)
+     - 717f297 (stages to the route made from an empty ``build/`` at 61a89c4, whose stage inputs are the same; ECO, views and sign-off at 717f297)
    * - commit of the RTL
      - f303e1a
    * - command
-     - ``make final``, ``make handoff-views`` (views committed), then ``signoff run signoff/idetx.toml -j 8 --out build/signoff/r19``
+     - ``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record``
    * - verdict
-     - FAIL: 26 checks passed; slack failed only on its stale pending row, since removed (every slack item passed); constrained, exceptions and record open
+     - OPEN: 27 checks passed; constrained and exceptions open; record not applicable (the run wrote ``runs/signoff.csv``)
    * - rows left in the pending list
-     - constrained, exceptions, record
+     - constrained, exceptions
 
-.. list-table:: Timing (run r19)
+.. list-table:: Timing (run r21)
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -44,9 +45,9 @@ that measured it on the same database.
      - FF
    * - setup WNS, func (ps)
      - 0 or more
-     - +2.7
-     - +219.5
-     - +283.2
+     - +1.9
+     - +210.0
+     - +271.4
    * - setup TNS, func (ps)
      - 0
      - 0
@@ -54,21 +55,21 @@ that measured it on the same database.
      - 0
    * - hold WNS, func (ps)
      - 0 or more
-     - +11.5
-     - +7.7
-     - +3.7
+     - +8.9
+     - +7.1
+     - +3.5
    * - setup WNS, shift (ps)
      - 0 or more
-     - +202.3
+     - +204.6
      - +445.8
-     - +583.0
+     - +582.1
    * - hold WNS, shift (ps)
      - 0 or more
-     - +11.5
-     - +7.7
-     - +3.7
+     - +8.9
+     - +7.1
+     - +3.5
 
-.. list-table:: Worst paths (run r19)
+.. list-table:: Worst paths (run r21)
    :header-rows: 1
    :widths: 24 56 20
 
@@ -77,22 +78,21 @@ that measured it on the same database.
      - slack (ps)
    * - setup, func, SS
      - ``u_tag_queue.tag_read[0]`` to the enable of ``u_tag_queue.g_context_entry[3].u_entry_gate.u_icg``
-     - +2.7
+     - +1.9
    * - hold, func, FF
-     - ``mac_addr[5]`` to ``product_odd[17]/SI``
-     - +3.7
+     - ``u_txbuf.g_queue[0].g_entry[3].entry_word[49]`` to ``u_txbuf.g_queue[0].mac_wait_word[48]/SI``
+     - +3.5
    * - setup, shift, SS
      - ``rst_n`` to ``u_ll_tx.g_slot[1].u_word_gate.u_icg_clone7/ENA``
-     - +202.3
+     - +204.6
    * - hold, shift, FF
-     - ``mac_addr[5]`` to ``product_odd[17]/SI``
-     - +3.7
+     - ``u_txbuf.g_queue[0].g_entry[3].entry_word[49]`` to ``u_txbuf.g_queue[0].mac_wait_word[48]/SI``
+     - +3.5
 
-A path that starts or ends at an SRAM macro is an estimate. The worst hold path at SS runs from
-``ctx_ekj0[17]`` to the scan input of ``product_even[222]``, and at TT from ``u_cipher.carry[75]`` to the
-scan input of ``u_cipher.carry[33]``.
+A path that starts or ends at an SRAM macro is an estimate. The worst hold path at SS and TT runs from
+``product_even[89]`` to the scan input of ``product_even[148]``.
 
-.. list-table:: Clock arrival and skew (run r19)
+.. list-table:: Clock arrival and skew (run r21)
    :header-rows: 1
    :widths: 40 18 14 14 14
 
@@ -103,8 +103,8 @@ scan input of ``u_cipher.carry[33]``.
      - FF
    * - ``clk``, mean register arrival (ps)
      - none
-     - 468
-     - 342
+     - 467
+     - 341
      - 271
    * - ``pclk``, mean register arrival (ps)
      - none
@@ -113,16 +113,16 @@ scan input of ``u_cipher.carry[33]``.
      - 89
    * - ``clk`` port registers, worst from the mean (ps)
      - 50
-     - 37.4
-     - 26.9
-     - 22.7
+     - 37.5
+     - 28.1
+     - 23.3
    * - ``pclk`` port registers, worst from the mean (ps)
      - 500
-     - 8.1
-     - 4.4
-     - 2.4
+     - 8.3
+     - 4.5
+     - 2.5
 
-.. list-table:: Clock tree (run r19)
+.. list-table:: Clock tree (run r21)
    :header-rows: 1
    :widths: 50 20 30
 
@@ -131,15 +131,15 @@ scan input of ``u_cipher.carry[33]``.
      - value
    * - ``clk`` skew over all registers at SS (ps)
      - none
-     - 135.7
+     - 134.6
    * - clock slew at TT, worst pin (ps)
      - 60
-     - 43.4 (``u_ll_tx.g_slot[1].word[30]``)
+     - 48.6 (``u_ll_tx.g_slot[1].word[30]``)
    * - clock pins over 60 ps at TT
      - 0
      - 0 of 12,699
 
-.. list-table:: Power on the sustained workload, func, SS (run r19)
+.. list-table:: Power on the sustained workload, func, SS (run r21)
    :header-rows: 1
    :widths: 60 40
 
@@ -150,7 +150,7 @@ scan input of ``u_cipher.carry[33]``.
    * - clock network
      - 8.1
    * - registers
-     - 9.6
+     - 9.5
    * - combinational logic
      - 14.8
    * - SRAM macros (estimate)
@@ -158,7 +158,7 @@ scan input of ``u_cipher.carry[33]``.
    * - leakage, included above
      - 1.7
 
-.. list-table:: Static IR drop at SS (run r19)
+.. list-table:: Static IR drop at SS (run r21)
    :header-rows: 1
    :widths: 14 14 18 18 36
 
@@ -169,14 +169,14 @@ scan input of ``u_cipher.carry[33]``.
      - worst place
    * - ``VDD``
      - 3%
-     - 2.33
-     - 14.6
-     - see ``build/signoff/r19/ir/VDD.voltage.csv``
+     - 2.34
+     - 14.8
+     - see ``build/signoff/idetx/ir/VDD.voltage.csv``
    * - ``VSS``
      - 3%
-     - 2.00
-     - 12.6
-     - see ``build/signoff/r19/ir/VSS.voltage.csv``
+     - 2.01
+     - 12.7
+     - see ``build/signoff/idetx/ir/VSS.voltage.csv``
 
 The drop is computed with each supply ideal at the bumps of the array below, three feed points along each
 16 um pad (its center and 6 um either side), and with 3 mW for each ``fakeram_256x128`` and 2 mW for the
@@ -201,7 +201,7 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 41.0, 91.1, 141.1, 191.1, 241.1
      - 48.9, 98.9, 148.9
 
-.. list-table:: Physical checks (run r19)
+.. list-table:: Physical checks (run r21)
    :header-rows: 1
    :widths: 60 15 25
 
@@ -216,7 +216,7 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 94 of 468
    * - DRC markers in rules that stock blocks break too, not judged
      - none
-     - 33,660 in 14 rules
+     - 32,811 in 14 rules
    * - LVS
      - pass
      - pass
@@ -233,7 +233,7 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 0
      - 0
 
-.. list-table:: Size (run r19)
+.. list-table:: Size (run r21)
    :header-rows: 1
    :widths: 55 20 25
 
@@ -251,7 +251,7 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 12,699
    * - placed cells
      - none
-     - 79,051
+     - 79,050
    * - standard-cell area (um2)
      - none
      - 12,402
@@ -266,12 +266,12 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 0%
    * - hold cells, count and type (own check)
      - none
-     - 6,851: 6,850 HB4xp67, 1 BUFx2
+     - 6,851: 6,848 HB4xp67 LVT, 2 HB4xp67 RVT (ECO), 1 BUFx2
    * - hold cells, share of cell area (own check)
      - under 8%
      - 5.64%
 
-.. list-table:: Bench and verification (run r19)
+.. list-table:: Bench and verification (run r21)
    :header-rows: 1
    :widths: 55 20 25
 
@@ -324,8 +324,9 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
 How closure got there
 =====================
 
-Three whole sign-off runs came before r18, and run r19 judged r18's routed database after the ECO
-stage. Run probe judged a layout routed from a global route that had failed its own setup floor, with no ECO stage (RTL 4e68e61, flow 96c6fab, run record *First detailed
+Three whole sign-off runs came before r18. Run r19 judged r18's routed database after the new ECO
+stage, and run r21 a build rebuilt from an empty ``build/`` (run record *Threshold-voltage ECO on the
+routed database*). Run probe judged a layout routed from a global route that had failed its own setup floor, with no ECO stage (RTL 4e68e61, flow 96c6fab, run record *First detailed
 route, GDS and whole sign-off run*). Runs r16route and r16eco judged the layout of RTL 66bfce6, the first
 on its routed database (commit e9b04ca) and the second on the database of the ECO stage (commit 60f2f54),
 as told in the run record *Second whole sign-off run, the ECO stage and the final-netlist bench*.
@@ -339,13 +340,13 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - r16route
      - r16eco
      - r18
-     - r19 (ECO)
+     - r21 (rebuilt, ECO)
    * - setup WNS, func SS (ps), endpoints
      - -69.1, 124
      - -43.8, 48
      - -17.5, 15
      - -15.8, 17
-     - +2.7, 0
+     - +1.9, 0
    * - setup TNS, func SS (ps)
      - -2,412.6
      - -540.9
@@ -357,25 +358,25 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - -17.3, 183
      - -5.0, 16
      - -3.8, 5 (SS -7.4, 6)
-     - +3.7, 0 (SS +11.5)
+     - +3.5, 0 (SS +8.9)
    * - ``clk`` mean arrival and skew at SS (ps)
      - 445, 116
      - 423, 71
      - 422, 65
      - 468, 136
-     - 468, 136
+     - 467, 135
    * - port registers from the mean (ps)
      - 59.4
      - 39.5
      - 33.4
      - 37.4
-     - 37.4
+     - 37.5
    * - clock slew at TT (ps)
      - 46.3
      - 52.1
      - 62.3
      - 43.4
-     - 43.4
+     - 48.6
    * - slew misses after routing, SS
      - 68 pins
      - 0
@@ -393,7 +394,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 5.22%, 8.05%
      - 5.22%, 8.07%
      - 2.33%, 2.00%
-     - 2.33%, 2.00%
+     - 2.34%, 2.01%
    * - power on the workload (mW, estimate)
      - not run
      - 71.6
@@ -417,7 +418,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 81,807
      - 82,215
      - 79,051
-     - 79,051
+     - 79,050
    * - mutants caught, all and control
      - 96.7%, 80%
      - 96.7%, 85%
@@ -455,7 +456,10 @@ LVT and RVT cells of one name share outline, pins and blockages, so the ECO stag
 combinational cells of each path within 8 ps at SS from RVT to LVT on the routed database, with no
 cell moved and no wire changed (``flow/eco_vt.tcl``, commit 723917f; run record *Threshold-voltage
 ECO on the routed database*). On r18's database it swapped 179 cells and took setup at SS from -15.8
-to +2.7 ps; sign-off run r19 read the same +2.7 ps. The last path within the margin runs from
+to +2.7 ps; sign-off run r19 read the same +2.7 ps. The rebuild from an empty ``build/`` routed
+differently (the stock tools do not repeat exactly at a fixed thread count; the first difference is in
+the clock stage's ``optimize_mirroring``), reached -17.2 ps at the route, and the ECO took it to
++1.9 ps, which run r21 read. The last path within the margin runs from
 ``u_tag_queue.tag_read[0]`` to a clock-gate enable, all LVT already, whose gate is clocked 216 ps
 before the launching flop.
 
@@ -479,7 +483,7 @@ Run r18 still missed hold by 7.4 ps at SS, 2.4 ps at TT and 3.8 ps at FF, on flo
 with no cell between, whose capture flops the tree clocks up to 92 ps after the launching ones. The ECO
 stage now swaps the launching flop, or a gate of such a path, from LVT to RVT where the setup slack
 through it stays at 8 ps or more (65 cells on r18's database); run r19 met hold by +11.5 ps at SS,
-+7.7 ps at TT and +3.7 ps at FF, with no hold cell added.
++7.7 ps at TT and +3.7 ps at FF, with no hold cell added, and run r21 by +8.9, +7.1 and +3.5 ps.
 
 Clock tree
 ----------
@@ -567,8 +571,16 @@ power.
 Open items
 ==========
 
-Each item below stands in the pending list with its figure and cause, as left by run r19. Setup and
-hold, open after r18, are met in r19 (see Setup, and Hold and hold cells).
+Each miss below stands in the pending list with its figure and cause, as left by run r21. Setup and
+hold, open after r18, are met in r19 and r21 (see Setup, and Hold and hold cells), and r21 recorded
+its figures in ``runs/signoff.csv``.
+
+Slew margin on one scan-enable net
+   Not a miss: in run r21 the worst data slew is 319.4 ps against 320 ps at FF, on the scan-enable
+   pins of the clock gates of ``u_lane_odd``'s first stage, 38 loads of one BUFx24 whose wire sets
+   most of the slew. The ECO can only make the driver LVT. Buffering the net before routing
+   (``repair_design`` with a slew margin at global route) would give margin; it changes every stage
+   from there on and was not run.
 
 Scan-port constraints (constrained, exceptions)
    The specification gives ``scan_in`` and ``scan_out`` no budget in the functional mode, where
@@ -577,10 +589,6 @@ Scan-port constraints (constrained, exceptions)
    without an input delay and 16 outputs without an output delay, and its exceptions check finds that
    the two false paths match no path in any mode. With the earlier 500 ps budgets, the sdc check failed
    instead (run r16eco).
-
-Recorded run (record)
-   The run table of sign-off is written only by a whole run of the signed-off flow with ``--record``,
-   which has not been made.
 
 Mutant survivors
    Mutants 23, 95 and 101 survive, and no port shows them. Mutant 23 came with the copies of f303e1a and

@@ -51,7 +51,7 @@ Pins
 Every signal pin is a 0.024 x 0.084 um rectangle at the die edge, on M5 on the north and south edges
 and on M4 on the east and west edges, with at least 0.096 um (two tracks) between pins. The table gives
 each bus with its range along the edge, measured from the lower-left corner of the die (x on the north
-and south edges, y on the east and west edges), as the committed abstract of run r18 places them.
+and south edges, y on the east and west edges), as the committed abstract of run r21 places them.
 
 The pin placer put the pins of the ``tl_``, ``ll_``, ``aes_`` and APB buses next to the registers behind
 them, so within its range a bus follows no bit order and its control pins lie among its data pins. Read
@@ -181,7 +181,7 @@ transition for the clock pins, and the trees were built and signed off with each
 models is 6.7 fF for ``clk`` and 3.2 fF for ``pclk``.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin.
-Balance the clocks of the neighboring registers against that arrival. Sign-off run r18 measured it
+Balance the clocks of the neighboring registers against that arrival. Sign-off run r21 measured it
 under the block's own constraints, and the timing models carry the insertion delay without on-chip
 variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge):
 
@@ -195,13 +195,13 @@ variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge):
      - ``pclk``, mean register arrival
      - ``pclk``, model min to max
    * - SS
-     - 468 ps
-     - 291 to 528 ps
+     - 467 ps
+     - 291 to 525 ps
      - 164 ps
-     - 111 to 127 ps
+     - 111 to 128 ps
    * - TT
-     - 342 ps
-     - 220 to 392 ps
+     - 341 ps
+     - 220 to 391 ps
      - 116 ps
      - 83 to 93 ps
    * - FF
@@ -366,9 +366,9 @@ Scan
    * - chains
      - 16, from ``scan_in[i]`` to ``scan_out[i]``
    * - chains 0 to 14
-     - on ``clk``, balanced within 5% (841 or 842 flops each in run r18)
+     - on ``clk``, balanced within 5% (841 or 842 flops each in run r21)
    * - chain 15
-     - on ``pclk`` (67 flops in run r18)
+     - on ``pclk`` (67 flops in run r21)
    * - shift
      - both clocks at 100 MHz, ``scan_en`` = 1, ``test_mode`` = 1
    * - ``scan_en``
@@ -416,10 +416,10 @@ Static IR drop is judged at the SS corner (0.63 V), and its limit is 3% for each
 each supply as ideal at the pads, with three feed points along each pad (its center and 6 um either
 side), and gives this block the whole 3%. Any drop in your own feed to the bumps adds to the block's.
 
-On the sustained workload (one output beat per cycle), sign-off run r18 measured 72.9 mW at SS, of
+On the sustained workload (one output beat per cycle), sign-off run r21 measured 73.0 mW at SS, of
 which 40.5 mW is in the SRAM macros. The macro figure is an estimate, because the macros have
 typical-only views. That is about 116 mA on each rail, or 7.7 mA for each of the 15 bumps of a rail on
-average. Run r18 measured a static drop of 2.33% (14.6 mV) on ``VDD`` and 2.00% (12.6 mV) on ``VSS``.
+average. Run r21 measured a static drop of 2.34% (14.8 mV) on ``VDD`` and 2.01% (12.7 mV) on ``VSS``.
 
 Views
 =====
@@ -489,7 +489,7 @@ The committed views belong to one final database. After a whole run of the flow,
    make views
 
 This builds the hand-off views where the database has changed, runs their checks and copies the abstract
-and the six timing models into ``views/``, which you then commit. On run r18 the step took 6 minutes
+and the six timing models into ``views/``, which you then commit. On run r21 the step took 6 minutes
 with three sessions at a time (``HANDOFF_JOBS``).
 
 ``make check-views`` runs two checks on the built views, and ``make check-views-faults`` shows each of
@@ -504,19 +504,17 @@ them failing on a planted fault:
 Known limits
 ============
 
-The block is not signed off. Whole sign-off run r18 left these misses, each of which stands in the
-project's pending list with its figure and cause:
+The block is not signed off: whole sign-off run r21 ends OPEN. Setup and hold are met in both modes
+at SS, TT and FF, with small margins (setup +1.9 ps at SS, hold +3.5 ps at FF); leave the margin
+of your own flat timing on top. One miss stands in the project's pending list with its figure and
+cause:
 
-* Setup at SS misses by 15.8 ps on 17 endpoints, from the output aligner's slot select to ``ll_data``,
-  and hold by 7.4 ps at SS, 2.4 ps at TT and 3.8 ps at FF on a few scan inputs. Allow for these when
-  you time the block at the top.
 * The functional SDC cuts the scan ports with false paths, since the specification gives them no
   functional budget. Sign-off's constraints check reports them as ports without delays, and its
   exceptions check reports the false paths as matching no path.
-* No recorded run of the whole flow exists yet.
 
 The SRAM macros come with typical-only views, so every timing path through a macro, the power and the
 IR drop are estimates. The kit has no antenna rules and no LVS deck. Sign-off's LVS traces the GDS's
 metal and vias to the cells' pins without extracting devices, and both DRC and LVS take the SRAM macros
-as their LEF pins. In run r18 the kit's DRC deck ran on 94 of the die's 468 windows, and 14 rules
+as their LEF pins. In run r21 the kit's DRC deck ran on 94 of the die's 468 windows, and 14 rules
 that stock blocks break too were not judged.

@@ -150,3 +150,39 @@ The project's checks of that ``make signoff`` were stopped during the scan shift
 changed; ``check-floorplan``, and of the own checks ``slvt``, ``hold_buffers``, ``overflow``,
 ``utilization``, ``clock`` and ``four_state``, had passed by then. ``check-views`` and ``gate-sim``
 did not run.
+
+Run r21: the clean build after the slew-aware ECO
+-------------------------------------------------
+
+In the same build as r20 (stages up to the route unchanged), ``make handoff-views`` at 428f62d ran the
+new ECO, the final stage and the views; the views were committed (717f297), and ``make signoff
+SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` at 717f297 found every stage up to date and ran sign-off and
+the project's checks::
+
+   PASS  rebuilt      7 of 7 items passed, 6 s
+   PASS  electrical   13 of 13 items passed, 604 s
+   PASS  slack        42 of 42 items passed, 607 s
+   PASS  clocks       16 of 16 items passed, 2242 s
+   PASS  sdc          23 of 23 items passed, 2244 s
+   OPEN  constrained  17 of 19 items passed, 2242 s
+   OPEN  exceptions   2 of 3 items passed, 2242 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN idetx (not signed off): 27 passed; open: constrained, exceptions; not applicable: frozen, antenna, levels, faults, record
+
+======================================  ============================  ============================
+figure                                  r19                           r21
+======================================  ============================  ============================
+setup, func, SS / TT / FF               +2.7 / +219.5 / +283.2 ps     +1.9 / +210.0 / +271.4 ps
+hold, func and shift, SS / TT / FF      +11.5 / +7.7 / +3.7 ps        +8.9 / +7.1 / +3.5 ps
+setup, shift, SS                        +202.3 ps                     +204.6 ps
+worst data slew, FF (limit 320 ps)      289.7 ps                          319.4 ps
+clock slew, TT                          43.4 ps                       48.6 ps
+port-register skew, SS / TT / FF        37.4 / 26.9 / 22.7 ps         37.5 / 28.1 / 23.3 ps
+IR drop VDD / VSS                       2.33% / 2.00%                 2.34% / 2.01%
+power                                   73.0 mW                       73.0 mW
+placed cells                            79,051                        79,050
+DRC, LVS, router violations             0, pass, 0                    0, pass, 0
+======================================  ============================  ============================
+
+``runs/signoff.csv`` holds r21's figures (setup slack 0.001878 ns, hold slack 0.003542 ns, power
+72.95 mW, wire length 709,006 um).

@@ -32,3 +32,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 18f-signoff-r18,2026-12-26,e73dac5,final,-15.8,-130.1,-7.4,0,79051,21706,51.0,0
 20a-eco-vt-r19,2026-12-26,723917f,eco,2.7,0.0,3.7,0,79051,21706,51,0
 20b-signoff-r19,2026-12-26,61a89c4,final,2.7,0.0,3.7,0,79051,21706,51.0,0
+20c-signoff-r20-clean,2026-12-26,6d56d45,final,1.9,0.0,3.5,0,79050,21706,51.0,0
+20d-signoff-r21-clean,2026-12-27,717f297,final,1.9,0.0,3.5,0,79050,21706,51.0,0
