@@ -826,3 +826,8 @@ bench*) missed setup at SS by 17.5 ps on 15 endpoints, from ``u_ll_tx.send_slot[
 ``u_xbar.flush_pending`` to ``blk_even``. For that reason each dword of the output aligner and of the
 crossbar's pair register now selects with its own copy of that register, which loads the same value in
 every cycle and is kept as a flop of its own in synthesis.
+
+The RTL has not changed since (commit f303e1a). Runs r18 and r20 still missed setup at SS by 15.8 and
+17.2 ps on their routed databases; the ECO stage's threshold-voltage swaps met setup and hold on both
+(runs r19 and r21, run record *Threshold-voltage ECO on the routed database*), with no change to the
+netlist's function.
