@@ -588,7 +588,9 @@ Scan-port constraints (constrained, exceptions)
    them with false paths, so the sdc check now passes. Sign-off's constraints check then finds 16 inputs
    without an input delay and 16 outputs without an output delay, and its exceptions check finds that
    the two false paths match no path in any mode. With the earlier 500 ps budgets, the sdc check failed
-   instead (run r16eco).
+   instead (run r16eco), and with neither budgets nor false paths the constraints check alone fails (a
+   trial SDC on r21's build, run record *Threshold-voltage ECO on the routed database*). The locked
+   limits give the scan ports a budget only in shift mode, so no functional SDC passes all three.
 
 Mutant survivors
    Mutants 23, 95 and 101 survive, and no port shows them. Mutant 23 came with the copies of f303e1a and

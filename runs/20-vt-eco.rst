@@ -186,3 +186,31 @@ DRC, LVS, router violations             0, pass, 0                    0, pass, 0
 
 ``runs/signoff.csv`` holds r21's figures (setup slack 0.001878 ns, hold slack 0.003542 ns, power
 72.95 mW, wire length 709,006 um).
+
+The project's checks of the same ``make signoff`` passed on r21's database: ``check-floorplan``; the
+own checks ``slvt`` (0%), ``hold_buffers`` (6,851 cells, 5.64%), ``overflow`` (0, 18.83%),
+``utilization`` (50.97%), ``clock``, ``four_state`` and ``scan_shift`` (16 chains, longest 842
+flops); ``check-views`` (0 problems in 6 models); and ``make gate-sim`` (``gate_cone: PASS``,
+``gate_sim: 24 passed, 0 failed``).
+
+Scan-port constraints: a third SDC
+----------------------------------
+
+The locked limits give ``scan_in`` and ``scan_out`` a budget only in shift mode. Run r16eco gave them
+500 ps budgets in func mode, and sdc failed ("no [[timing.port]] gives input_ns"); runs r18 to r21 cut
+them with false paths in func mode, and constrained and exceptions failed. A third SDC, with neither
+budgets nor false paths on the scan ports in func mode (a trial copy of ``constraints/func.sdc``, not
+committed), was judged on r21's build by ``signoff run signoff/idetx.toml --only
+sdc,constrained,exceptions -j 4``::
+
+   FAIL  exceptions   3 of 4 items passed, 1984 s
+           fail pending/*: nothing fails under the pending row idetx:exceptions: remove the row
+   OPEN  constrained  17 of 19 items passed, 1984 s
+           fail input_delay/func: 16 inputs have no set_input_delay: scan_in[0], scan_in[10], ...
+           fail output_delay/func: 16 outputs have no set_output_delay: scan_out[0], scan_out[10], ...
+   PASS  sdc          23 of 23 items passed, 1986 s
+
+So no functional SDC passes sdc, constrained and exceptions together under the locked limits. The
+third SDC leaves constrained alone open; it was not committed, since ``constraints/func.sdc`` is an
+input of every stage from the floorplan on and the change would need a whole run before a release
+could name it, and since the false paths state the exemption as asked.
