@@ -59,16 +59,16 @@ set_output_delay {*}$core -max 500 [get_ports ll_* -filter "direction == output"
 set_output_delay {*}$core -min 0 [get_ports ll_* -filter "direction == output"]
 
 # scan chains 0 to 14
+# Every port is constrained in every mode. With scan_en at 0 no flop takes its
+# scan input, yet the chains on clk keep the link layer's budget.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
   scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-if {[info exists ::free_test_inputs]} {
-  set_input_delay {*}$core -max 500 $core_scan_in
-  set_input_delay {*}$core -min 0 $core_scan_in
-  set_output_delay {*}$core -max 500 $core_scan_out
-  set_output_delay {*}$core -min 0 $core_scan_out
-}
+set_input_delay {*}$core -max 500 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 
 # APB clock ports
 set apb [at_mean_arrival pclk]
@@ -79,23 +79,11 @@ set_input_delay {*}$apb -min 0 [get_ports apb_* -filter "direction == input"]
 set_output_delay {*}$apb -max 4500 [get_ports apb_* -filter "direction == output"]
 set_output_delay {*}$apb -min 0 [get_ports apb_* -filter "direction == output"]
 
-# scan chain 15
-if {[info exists ::free_test_inputs]} {
-  set_input_delay {*}$apb -max 4500 [get_ports {scan_in[15]}]
-  set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
-  set_output_delay {*}$apb -max 4500 [get_ports {scan_out[15]}]
-  set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
-}
-
-# Scan ports out of shift
-# With scan_en and test_mode held at 0 no flop takes its scan input, and the
-# scan outputs are observed only while shifting, so neither has a functional
-# path. The flow leaves scan_en free and keeps the budgets above, so that the
-# shift paths through these ports are still repaired.
-if {![info exists ::free_test_inputs]} {
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
-}
+# scan chain 15, with the APB budget
+set_input_delay {*}$apb -max 4500 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb -max 4500 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 
 # Resets
 # Each reset is asserted asynchronously and released through its two-flop

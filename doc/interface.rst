@@ -16,6 +16,10 @@ valid that long after the clock edge, and an output is captured outside that lon
 so the block drives it in the rest of the period. In the scan shift mode every data port has a budget of
 4.0 ns at 100 MHz.
 
+Every port is constrained in every mode, the scan ports in the functional mode too, although
+``scan_en`` at 0 keeps every flip-flop off its scan input there. In the functional mode the chains on
+``clk`` take the link layer's budget of 500 ps and chain 15 on ``pclk`` takes the APB budget of 4.5 ns.
+
 Transaction-layer ports
 -----------------------
 
@@ -403,14 +407,15 @@ APB, clock, reset and scan ports
      - 16
      - clk, pclk
      - east
-     - 4.0 ns
-     - Chain inputs. Chains 0 to 14 are on ``clk`` and chain 15 on ``pclk``.
+     - 4.0 ns shift, 500 ps or 4.5 ns func
+     - Chain inputs. Chains 0 to 14 are on ``clk`` (500 ps in the functional mode) and chain 15 on
+       ``pclk`` (4.5 ns).
    * - ``scan_out``
      - out
      - 16
      - clk, pclk
      - east
-     - 4.0 ns
+     - 4.0 ns shift, 500 ps or 4.5 ns func
      - Chain outputs, as ``scan_in``.
 
 Channels

@@ -71,6 +71,21 @@ modes = ["func"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
+# Scan ports in functional operation. Case analysis holds scan_en and
+# test_mode at 0 there, yet every port is constrained in every mode: the
+# chains on clk take the link layer's budget, chain 15 on pclk the APB's.
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # Scan shift port budgets
 [[timing.port]]
 name = ["tl_*", "aes_*", "rxf_in_*", "rxf_out_*", "ll_*", "apb_*", "scan_in*", "scan_out*"]
