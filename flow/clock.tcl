@@ -12,69 +12,7 @@ set_parasitics
 set_cell_limits
 set block [ord::get_db_block]
 
-# split large clock gates by placement
-# A gate that drives hundreds of flops sits at the root of a deep subtree, so
-# its clock arrives far ahead of the registers that compute its enable. Each
-# gate is cloned until every copy drives at most gate_fanout flops that lie
-# together, and the copies become leaves of the tree.
-set gate_fanout 32
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
-}
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  }
-}
-set clones 0
-foreach gate $gates {
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
-  }
-  set groups [split_sinks $sinks $gate_fanout]
-  set index 0
-  foreach group $groups {
-    set xs [lmap sink $group {lindex $sink 1}]
-    set ys [lmap sink $group {lindex $sink 2}]
-    set center_x [expr {([tcl::mathop::+ {*}$xs]) / [llength $group]}]
-    set center_y [expr {([tcl::mathop::+ {*}$ys]) / [llength $group]}]
-    if {$index == 0} {
-      $gate setLocation $center_x $center_y
-    } else {
-      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
-      foreach pin {CLK ENA SE} {
-        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
-      [$clone findITerm GCLK] connect $net
-      foreach sink $group {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $clone setLocation $center_x $center_y
-      $clone setPlacementStatus PLACED
-      incr clones
-    }
-    incr index
-  }
-}
-puts "clock: [llength $gates] clock gates, $clones copies added"
-detailed_placement
+# repair the nets of the gate copies that the scan stage added
 estimate_parasitics -placement
 repair_design
 

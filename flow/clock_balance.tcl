@@ -27,6 +27,21 @@ proc clock_input {inst} {
   return [$inst findITerm A]
 }
 
+# clock gate above a leaf driver, through buffers only
+proc clock_gate_above {inst} {
+  while {$inst ne ""} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set inst [clock_driver [[clock_input $inst] getNet]]
+  }
+  return ""
+}
+
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -161,10 +176,27 @@ proc balance_register_clocks {clock tolerance reach delay_cell estimate} {
     # A leaf far ahead gets a chain of them at once, one for each 20 ps, since
     # gated leaves on the tree of f303e1a came up to 270 ps ahead of the
     # target and six rounds of one buffer left them 150 ps ahead.
+    # A delay below a clock gate leaves the gate's own clock early and cuts
+    # its enable path short: at the global route of r18 the tag queue's entry
+    # gates were clocked 160 to 195 ps ahead of their registers, with the worst
+    # enable slack. So when every register below the gate is early, the delay
+    # goes ahead of the gate, and only what is left goes below it next round.
+    set gates_delayed [dict create]
     dict for {name arrivals} $leaves {
       set early [expr {$target - [mean_of $arrivals]}]
       if {$early <= $tolerance} continue
-      set load [get_pins [iterm_name [clock_input [$block findInst $name]]]]
+      set head [$block findInst $name]
+      set gate [clock_gate_above $head]
+      if {$gate ne ""} {
+        if {[dict exists $gates_delayed [$gate getName]]} continue
+        set gate_early [expr {$target - [tcl::mathfunc::max {*}[dict get $subtrees [$gate getName]]]}]
+        if {$gate_early > $tolerance} {
+          set head $gate
+          set early $gate_early
+          dict set gates_delayed [$gate getName] 1
+        }
+      }
+      set load [get_pins [iterm_name [clock_input $head]]]
       for {set link 0} {$link < max(1, int($early / 20.0))} {incr link} {
         set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $load \
           -buffer_name clkdelay$::clock_delay_count -net_name clkdelay_net$::clock_delay_count]
@@ -175,7 +207,8 @@ proc balance_register_clocks {clock tolerance reach delay_cell estimate} {
       incr changed
     }
 
-    puts [format "balance: round %d, mean %.1f ps, %d changes" $round $mean $changed]
+    puts [format "balance: round %d, mean %.1f ps, %d changes, %d of them ahead of a clock gate" $round $mean \
+      $changed [dict size $gates_delayed]]
     if {!$changed} break
     detailed_placement
     {*}$estimate

@@ -24,11 +24,14 @@ file mkdir $build_dir/$stage
 # Run r18's sign-off slack equalled the route stage's to 0.1 ps at SS and FF;
 # the margins cover the typical corner, which the flow does not load, and the
 # small change of pin capacitance between flavors.
-set eco_setup_margin 8
-set eco_hold_margin 4
+# Run r21 ended 0.4 ps inside the hold margin at FF, so each margin keeps a
+# few ps over the 8 ps of setup, 4 ps of hold and 10 ps of slew that sign-off
+# should show.
+set eco_setup_margin 10
+set eco_hold_margin 6
 # Sign-off found a slew of 320.5 ps against 320 at FF on a scan-enable pin of
 # a clock gate, after an ECO that judged timing alone (run r20).
-set eco_slew_margin 10
+set eco_slew_margin 15
 
 load_design $build_dir/route/$design.odb
 set ::clock_tree_built 1

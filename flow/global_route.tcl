@@ -32,10 +32,12 @@ file rename -force $build_dir/$stage/timing.rpt $build_dir/$stage/timing_first.r
 # broke the 0.32 ns slew limit at SS after routing (runs, record 14), so slew
 # and capacitance are repaired here with a 20% margin. A 12 ps hold margin on
 # scan-in pins would have taken 3,233 delay cells, past the hold-buffer budget,
-# so scan-in pins get them only below repair's own margin.
+# so scan-in pins get them only below repair's own margin. Setup and hold are
+# repaired 15 and 8 ps past zero: sign-off of run r21 ended at +1.9 ps of setup
+# and +3.5 ps of hold, short of the 8 and 4 ps that the route should keep.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_hold 5
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_hold 8
 detailed_placement
 estimate_parasitics -global_routing
 fix_scan_hold 4 {estimate_parasitics -global_routing}
@@ -79,6 +81,68 @@ proc fix_endpoint_hold {margin setup_floor estimate} {
   puts "hold: $added delay cells on other endpoints"
 }
 fix_endpoint_hold 2 80 {estimate_parasitics -global_routing}
+
+# split scan enable nets near the slew limit
+# The scan enable net from a BUFx24 to 37 clock gates of u_lane_odd read 281 ps
+# here in run r20 after repair's 20% margin, and 320.5 ps after detailed routing,
+# over the 320 ps limit. Each net of the scan enable tree above split_slew_ps
+# has its loads split in two groups by placement, each behind a buffer at its
+# group's center, for up to three rounds.
+set split_slew_ps 240
+proc scan_enable_nets {} {
+  set nets {}
+  set front [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+proc split_slow_nets {limit_ps} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set split 0
+  foreach net [scan_enable_nets] {
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lappend loads [list $pin {*}[[$iterm getInst] getLocation]]
+    }
+    if {$worst <= $limit_ps || [llength $loads] < 2} continue
+    foreach group [split_sinks $loads [expr {([llength $loads] + 1) / 2}]] {
+      set center_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
+      set center_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $group {lindex $load 0}] \
+        -location [list $center_x $center_y] -buffer_name sesplit$::sesplit_count -net_name sesplit_net$::sesplit_count
+      incr ::sesplit_count
+    }
+    puts [format "slew: %s at %.1f ps, %d loads split in two" [$net getName] $worst [llength $loads]]
+    incr split
+  }
+  return $split
+}
+set ::sesplit_count 0
+for {set round 0} {$round < 3} {incr round} {
+  if {![split_slow_nets $split_slew_ps]} break
+  detailed_placement
+  estimate_parasitics -global_routing
+}
+puts "slew: $::sesplit_count buffers on scan enable nets"
 check_placement -verbose
 
 # route again from scratch

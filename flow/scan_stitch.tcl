@@ -38,21 +38,129 @@ foreach inst [$block getInsts] {
   puts "scan: $name swapped to SDFH"
 }
 
+# split large clock gates by placement
+# A gate that drives hundreds of flops sits at the root of a deep subtree, so
+# its clock arrives far ahead of the registers that compute its enable. Each
+# gate is cloned until every copy drives at most gate_fanout flops that lie
+# together, and the copies become leaves of the tree. The split is made here,
+# ahead of stitching, so that the chains can keep each copy's flops together.
+set gate_fanout 32
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+# take the clock gates to LVT
+# Their enables are the tightest setup paths after the tree, and the ECO
+# cannot swap a cell that drives a clock net. The LVT gate needs about 15 ps
+# less enable setup at SS (57 against 41 ps at the smallest slews).
+foreach gate $gates {
+  set lvt [[ord::get_db] findMaster [regsub {_R$} [[$gate getMaster] getName] _L]]
+  if {$lvt ne "NULL"} {
+    $gate swapMaster $lvt
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+  }
+  set groups [split_sinks $sinks $gate_fanout]
+  set index 0
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set center_x [expr {([tcl::mathop::+ {*}$xs]) / [llength $group]}]
+    set center_y [expr {([tcl::mathop::+ {*}$ys]) / [llength $group]}]
+    if {$index == 0} {
+      $gate setLocation $center_x $center_y
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation $center_x $center_y
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    incr index
+  }
+}
+puts "scan: [llength $gates] clock gates, $clones copies added"
+detailed_placement
+
 # order a clock's scan flops in a snake over bands of rows
 # Bands of ten rows keep the hops short both along and across the rows.
+# Neighbors on a chain that hang on different clock gates are clocked up to
+# 100 ps apart, and in run r21 4,459 of the 6,851 hold cells stood on scan
+# inputs. So each gate copy's flops, and the ungated flops in groups of the
+# same size, are kept together in snake order, and the groups follow each
+# other in the snake order of their centers.
 set band_height [expr {10 * round($row_height * $dbu)}]
-proc snake_order {clock} {
+proc snake_sort {entries} {
   global band_height
-  set flops {}
+  set keyed [lmap entry $entries {
+    lassign $entry item x y
+    set band [expr {$y / $band_height}]
+    list $band [expr {$band % 2 ? -$x : $x}] $item
+  }]
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+proc snake_order {clock} {
+  global gate_fanout
+  set groups [dict create]
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    set band [expr {$y / $band_height}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    lappend flops [list $band $key $inst]
+    set group ""
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set group [[$driver getInst] getName]
+    }
+    dict lappend groups $group [list $inst {*}[$inst getLocation]]
   }
-  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $entry 2}]
+  set clusters {}
+  dict for {group flops} $groups {
+    if {$group eq ""} {
+      lappend clusters {*}[split_sinks $flops $gate_fanout]
+    } else {
+      lappend clusters $flops
+    }
+  }
+  set centers {}
+  foreach cluster $clusters {
+    set count [llength $cluster]
+    set center_x [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 1}]] / $count}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 2}]] / $count}]
+    lappend centers [list [snake_sort $cluster] $center_x $center_y]
+  }
+  # turn each group to start near the end of the one before
+  set order {}
+  foreach cluster [snake_sort $centers] {
+    if {[llength $order] && [distance_between [lindex $order end] [lindex $cluster end]] <
+        [distance_between [lindex $order end] [lindex $cluster 0]]} {
+      set cluster [lreverse $cluster]
+    }
+    lappend order {*}$cluster
+  }
+  return $order
+}
+proc distance_between {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
 # cut a sequence into chains of equal length, within one flop
