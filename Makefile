@@ -19,7 +19,7 @@ PLACE_INPUTS := $(FLOW_DIR)/floorplan/$(DESIGN).odb flow/settings.tcl flow/setup
 SCAN_INPUTS := $(FLOW_DIR)/place/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/scan_stitch.tcl \
   constraints/func.sdc
 CLOCK_INPUTS := $(FLOW_DIR)/scan/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/figures.tcl flow/clock.tcl \
-  flow/clock_balance.tcl \
+  flow/clock_balance.tcl flow/clock_mirror.tcl \
   constraints/func.sdc
 GROUTE_INPUTS := $(FLOW_DIR)/clock/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/figures.tcl \
   flow/global_route.tcl constraints/func.sdc
@@ -44,8 +44,10 @@ place: floorplan
 scan: place
 	@flow/stage.sh scan $(FLOW_DIR)/scan/$(DESIGN).odb "$(SCAN_INPUTS)" $(OPENROAD) flow/scan_stitch.tcl
 
+# Mirroring runs in a session of its own, where it repeats (flow/clock.tcl).
 clock: scan
-	@flow/stage.sh clock $(FLOW_DIR)/clock/$(DESIGN).odb "$(CLOCK_INPUTS)" $(OPENROAD) flow/clock.tcl
+	@flow/stage.sh clock $(FLOW_DIR)/clock/$(DESIGN).odb "$(CLOCK_INPUTS)" \
+	  bash -c '$(OPENROAD) flow/clock.tcl && $(OPENROAD) flow/clock_mirror.tcl'
 
 groute: clock
 	@flow/stage.sh groute $(FLOW_DIR)/groute/$(DESIGN).odb "$(GROUTE_INPUTS)" $(OPENROAD) flow/global_route.tcl

@@ -115,15 +115,11 @@ repair_hold 5
 detailed_placement
 estimate_parasitics -placement
 fix_scan_hold 2 {estimate_parasitics -placement}
-optimize_mirroring
 check_placement -verbose
 
-# figures
-estimate_parasitics -placement
-report_corners $stage
-report_clock_figures $stage
-report_cell_figures $stage
-report_design_area
-# connect the supplies of the added cells
+# hand over to flow/clock_mirror.tcl
+# In this session optimize_mirroring mirrored 26,903 cells in one build and
+# 26,901 in another from the same database, and the routes parted from there
+# on. In a session of its own it repeated exactly, so it runs there.
 global_connect
-write_db $build_dir/$stage/$design.odb
+write_db $build_dir/$stage/unmirrored.odb
