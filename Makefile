@@ -120,11 +120,12 @@ EARLY_CONFIG ?= signoff/$(DESIGN).toml
 early: place
 	signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/place/$(DESIGN).odb
 
-# model self-test and unit benches
+# model self-test, unit benches and proofs
 test:
 	python3 tests/model/test_model.py
 	python3 model/gen_vectors.py --check
 	tests/unit/run.sh
+	tests/formal/run.sh
 	bash scripts/four_state.sh
 
 # testbench, coverage and mutants through sign-off

@@ -314,10 +314,34 @@ bank is addressed on its own. The kit's behavioural model ORs a write into the o
 therefore uses the project's own model of each macro, in which a write replaces the word, and names it as
 the macro's model for sign-off.
 
-A chip enable is high only in a cycle with a read or a write, which saves power. The output reader takes
-the read data of the transmit buffer only in the cycle after it has read that bank, so a transmit-buffer
-chip enable that stayed high in idle cycles would change only read data that nothing uses. Such a fault
-costs power and is not visible at any port.
+A macro's chip enable is high in exactly the cycles in which it is read or written, as the table gives,
+and low in every other cycle, which saves power. A read and a write never share a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - instance
+     - read
+     - write
+   * - ``u_hpt_even``, ``u_hpt_odd``
+     - every pair that the crossbar produces in S3, flush pairs included, at the pair's table address
+     - a power that the key-load sequencer writes into that table
+   * - ``u_txb0`` to ``u_txb3``
+     - every beat of the macro's bank that the output reader reads (``rd_valid``). The macro of dwords 4
+       to 7 is read only when at least four output dwords of the TLP, its MAC included, remain from that
+       beat (``rd_hi``).
+     - the waiting MAC or the oldest data half of the macro's write queue, in a cycle in which the
+       reader does not read the macro
+   * - ``u_dq``
+     - a row fetched into the reader's two-row buffer, in a cycle without a row write
+     - a row of two descriptors, in the cycle after the odd descriptor of the pair is pushed
+
+For the transmit buffer this is the only place where the rule shows. The output reader takes the read
+data of a bank only in the cycle after it has read that bank, so a chip enable that stayed high in idle
+cycles would change only read data that nothing uses. Such a fault costs power and is not visible at any
+port. The rule for ``u_txb0`` to ``u_txb3`` is therefore proved on the transmit buffer, as described in
+*idetx testbench*, section Mutants.
 
 H-power tables
 --------------
