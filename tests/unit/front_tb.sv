@@ -286,6 +286,21 @@ module front_tb;
     end
   endfunction
 
+  // Group 6 of the crossbar has its own copy of the last-pair flag. Check that the dword it
+  // would take from the data path in a last pair is zero, as the length block's dword 2 is,
+  // so that the flag's value there changes no pair. The last pair is found from the group's
+  // row count, not from the flag.
+  logic [31:0] group6_data;
+
+  assign group6_data = u_xbar.g_dword[6].group_odd_blocks ? u_xbar.g_dword[6].block_a_data
+                                                          : u_xbar.g_dword[6].block_b_data;
+
+  always @(posedge clk) begin
+    if (rst_n && u_xbar.produce && u_xbar.g_dword[6].group_row_odd == 5'd0) begin
+      check(group6_data == 32'd0, "group 6 takes a zero data dword in a last pair");
+    end
+  end
+
   // H powers of every key slot, bus order
   logic [127:0] hash_power [8][65];
 
