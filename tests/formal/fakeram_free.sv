@@ -1,4 +1,4 @@
-// Macro models for proofs, with free read data
+// Macro model for proofs, with free read data
 
 module fakeram_256x128 (
   output logic [127:0] rd_out,
@@ -10,21 +10,6 @@ module fakeram_256x128 (
 );
 
   (* anyseq *) logic [127:0] value;
-
-  assign rd_out = value;
-
-endmodule
-
-module fakeram_256x64 (
-  output logic [63:0] rd_out,
-  input  logic [7:0]  addr_in,
-  input  logic        we_in,
-  input  logic [63:0] wd_in,
-  input  logic        clk,
-  input  logic        ce_in
-);
-
-  (* anyseq *) logic [63:0] value;
 
   assign rd_out = value;
 
