@@ -331,17 +331,16 @@ and low in every other cycle, which saves power. A read and a write never share 
      - every beat of the macro's bank that the output reader reads (``rd_valid``). The macro of dwords 4
        to 7 is read only when at least four output dwords of the TLP, its MAC included, remain from that
        beat (``rd_hi``).
-     - the waiting MAC or the oldest data half of the macro's write queue, in a cycle in which the
-       reader does not read the macro
+     - a MAC for the macro, arriving or waiting in its slot, or else the oldest data half of its write
+       queue, in a cycle in which the reader does not read the macro
    * - ``u_dq``
      - a row fetched into the reader's two-row buffer, in a cycle without a row write
      - a row of two descriptors, in the cycle after the odd descriptor of the pair is pushed
 
-For the transmit buffer this is the only place where the rule shows. The output reader takes the read
-data of a bank only in the cycle after it has read that bank, so a chip enable that stayed high in idle
-cycles would change only read data that nothing uses. Such a fault costs power and is not visible at any
-port. The rule for ``u_txb0`` to ``u_txb3`` is therefore proved on the transmit buffer, as described in
-*idetx testbench*, section Mutants.
+No port shows whether the transmit buffer keeps this rule. The output reader takes the read data of a
+bank only in the cycle after it has read that bank, so a chip enable that stayed high in idle cycles would
+change only read data that nothing uses, and would cost only power. The rule for ``u_txb0`` to ``u_txb3``
+is therefore proved on the transmit buffer, as described in *idetx testbench*, section Mutants.
 
 H-power tables
 --------------
