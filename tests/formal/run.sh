@@ -39,6 +39,10 @@ prove() {
 # Transmit buffer macro access
 prove txbuf_access 300
 
+# S1 beat stream from the header parse, then crossbar group 6 under that stream
+prove s1_stream 600
+prove xbar_group6 300
+
 if [ $ran -eq 0 ]; then
   echo "formal: nothing matched:$asked"
   exit 1
