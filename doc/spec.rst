@@ -381,12 +381,14 @@ there and gains one later, and the queues carry one standing entry in steady sta
 
 A write queue grows beyond that standing entry when a MAC takes its macro's free cycle while data for the
 same macro waits. A MAC is written 5 or 6 cycles after its TLP's last data beat, and MACs for one macro
-arrive at least two cycles apart, so at most three MACs can fall in that window and a queue holds at most
-3 entries. Each data queue has 4 entries, and each macro has a one-entry MAC slot, so the queues never push
-back. A TLP whose MAC needs a beat of its own always has a flush cycle, so its successor waits in S2 and
-two data writes never reach one bank in consecutive cycles. The bound was also searched over sequences of
-TLP sizes, and it rises to 5 only if every MAC came three cycles later than the pipeline delivers it.
-A MAC waits at most one cycle for its macro, which is the extra edge in the latency count.
+arrive at least two cycles apart, so at most three MACs can fall in that window. That count does not bound
+the queue, because the testbench's slots, resets and apb runs fill a queue to all of its 4 entries. Each
+macro also has a one-entry MAC slot. No run has pushed a write into a full queue, which the transmit
+buffer's assertion ``assert_queue_room`` would report, but that the queues never push back is not proved.
+A search over sequences of TLP sizes found 5 entries only if every MAC came three cycles later than the
+pipeline delivers it. A TLP whose MAC needs a beat of its own always has a flush cycle, so its successor
+waits in S2 and two data writes never reach one bank in consecutive cycles. A MAC waits at most one cycle
+for its macro, which is the extra edge in the latency count.
 
 Descriptor queue
 ----------------
