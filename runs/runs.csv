@@ -34,3 +34,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 20b-signoff-r19,2026-12-26,61a89c4,final,2.7,0.0,3.7,0,79051,21706,51.0,0
 20c-signoff-r20-clean,2026-12-26,6d56d45,final,1.9,0.0,3.5,0,79050,21706,51.0,0
 20d-signoff-r21-clean,2026-12-27,717f297,final,1.9,0.0,3.5,0,79050,21706,51.0,0
+21a-groute-t1,2026-12-27,uncommitted,groute,-6.6,-20.5,3.2,0,74423,21233,50,
+21b-groute-t2,2026-12-27,af0ed74,groute,6.0,0.0,1.8,0,74708,21261,50,
+21c-groute-r22,2026-12-27,8ce5cff,groute,1.7,0.0,-0.2,0,74706,21261,50,
+21d-route-r22,2026-12-27,8ce5cff,route,-0.9,-0.9,-2.3,0,74706,21261,50,0
+21e-eco-r22,2026-12-27,8ce5cff,eco,14.1,0.0,2.5,0,74706,21261,50,0
+21f-signoff-r22,2026-12-27,d0e4e98,final,14.1,0.0,6.1,0,74706,21261,49.9,0
