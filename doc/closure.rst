@@ -3,38 +3,38 @@ idetx closure report
 ====================
 
 idetx, the transmit integrity engine of the host port, is hardened as one flat level in ASAP7 at 1.0 GHz,
-with seven SRAM macros and about 80,000 placed cells on a die of 257.094 x 172.800 um. Its final layout
-was judged by the whole sign-off run r21, made by ``make signoff`` on a build rebuilt from an empty
+with seven SRAM macros and about 75,000 placed cells on a die of 257.094 x 172.800 um. Its final layout
+was judged by the whole sign-off run r22, made by ``make signoff`` on a build from an empty
 ``build/``, whose figures open this report. The SRAM macros come with
 typical-only views, so every timing path through a macro, the macro power and the IR drop are estimates,
 and they are marked as such where they appear.
 
-Final figures (run r21)
+Final figures (run r22)
 =======================
 
-Every figure in this section comes from sign-off run r21 unless its row names the project's own check
+Every figure in this section comes from sign-off run r22 unless its row names the project's own check
 that measured it on the same database.
 
-.. list-table:: Run (run r21)
+.. list-table:: Run (run r22)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - value
    * - run
-     - r21
+     - r22
    * - commit of the flow and constraints
-     - 717f297 (stages to the route made from an empty ``build/`` at 61a89c4, whose stage inputs are the same; ECO, views and sign-off at 717f297)
+     - d0e4e98 (stages to the hand-off views made from an empty ``build/`` at 8ce5cff, whose stage inputs are the same; sign-off at d0e4e98, which adds the views)
    * - commit of the RTL
      - f303e1a
    * - command
-     - ``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record``
+     - ``make handoff-views``, then ``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record``
    * - verdict
-     - OPEN: 27 checks passed; constrained and exceptions open; record not applicable (the run wrote ``runs/signoff.csv``)
+     - FAIL: 28 checks passed; clocks failed (port-register skew); record not applicable (the run wrote ``runs/signoff.csv``)
    * - rows left in the pending list
-     - constrained, exceptions
+     - clocks, added after the run
 
-.. list-table:: Timing (run r21)
+.. list-table:: Timing (run r22)
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -45,9 +45,9 @@ that measured it on the same database.
      - FF
    * - setup WNS, func (ps)
      - 0 or more
-     - +1.9
-     - +210.0
-     - +271.4
+     - +14.1
+     - +166.2
+     - +223.5
    * - setup TNS, func (ps)
      - 0
      - 0
@@ -55,21 +55,21 @@ that measured it on the same database.
      - 0
    * - hold WNS, func (ps)
      - 0 or more
-     - +8.9
-     - +7.1
-     - +3.5
+     - +20.8
+     - +11.3
+     - +6.1
    * - setup WNS, shift (ps)
      - 0 or more
-     - +204.6
-     - +445.8
-     - +582.1
+     - +201.4
+     - +445.6
+     - +582.5
    * - hold WNS, shift (ps)
      - 0 or more
-     - +8.9
-     - +7.1
-     - +3.5
+     - +20.8
+     - +11.3
+     - +6.1
 
-.. list-table:: Worst paths (run r21)
+.. list-table:: Worst paths (run r22)
    :header-rows: 1
    :widths: 24 56 20
 
@@ -77,22 +77,25 @@ that measured it on the same database.
      - startpoint to endpoint
      - slack (ps)
    * - setup, func, SS
-     - ``u_tag_queue.tag_read[0]`` to the enable of ``u_tag_queue.g_context_entry[3].u_entry_gate.u_icg``
-     - +1.9
+     - ``u_tag_queue.tag_read[0]`` to the enable of ``u_tag_queue.g_context_entry[0].u_entry_gate.u_icg``
+     - +14.1
    * - hold, func, FF
-     - ``u_txbuf.g_queue[0].g_entry[3].entry_word[49]`` to ``u_txbuf.g_queue[0].mac_wait_word[48]/SI``
-     - +3.5
+     - ``u_txbuf.g_queue[2].g_entry[3].entry_word[113]`` to ``u_txbuf.g_queue[2].g_entry[0].entry_word[112]/SI``
+     - +6.1
    * - setup, shift, SS
      - ``rst_n`` to ``u_ll_tx.g_slot[1].u_word_gate.u_icg_clone7/ENA``
-     - +204.6
+     - +201.4
    * - hold, shift, FF
-     - ``u_txbuf.g_queue[0].g_entry[3].entry_word[49]`` to ``u_txbuf.g_queue[0].mac_wait_word[48]/SI``
-     - +3.5
+     - ``u_txbuf.g_queue[2].g_entry[3].entry_word[113]`` to ``u_txbuf.g_queue[2].g_entry[0].entry_word[112]/SI``
+     - +6.1
 
-A path that starts or ends at an SRAM macro is an estimate. The worst hold path at SS and TT runs from
-``product_even[89]`` to the scan input of ``product_even[148]``.
+A path that starts or ends at an SRAM macro is an estimate. The worst hold path at SS runs from
+``u_ll_tx.g_slot[2].word[84]`` to the scan input of ``u_ll_tx.g_slot[3].word[127]``, and at TT from
+``u_descq.out_word[0][37]`` to the scan input of ``head_stream[0]``. The worst setup path into a scan
+port in the functional mode runs from ``u_txbuf.g_queue[0].g_entry[1].entry_word[35]`` to
+``scan_out[2]`` (+102.3 ps at SS).
 
-.. list-table:: Clock arrival and skew (run r21)
+.. list-table:: Clock arrival and skew (run r22)
    :header-rows: 1
    :widths: 40 18 14 14 14
 
@@ -103,26 +106,26 @@ A path that starts or ends at an SRAM macro is an estimate. The worst hold path 
      - FF
    * - ``clk``, mean register arrival (ps)
      - none
-     - 467
-     - 341
-     - 271
+     - 460
+     - 336
+     - 267
    * - ``pclk``, mean register arrival (ps)
      - none
-     - 164
-     - 116
-     - 89
+     - 159
+     - 113
+     - 87
    * - ``clk`` port registers, worst from the mean (ps)
      - 50
-     - 37.5
-     - 28.1
-     - 23.3
+     - **80.4**
+     - **62.0**
+     - **53.5**
    * - ``pclk`` port registers, worst from the mean (ps)
      - 500
-     - 8.3
-     - 4.5
-     - 2.5
+     - 2.9
+     - 1.5
+     - 1.3
 
-.. list-table:: Clock tree (run r21)
+.. list-table:: Clock tree (run r22)
    :header-rows: 1
    :widths: 50 20 30
 
@@ -131,34 +134,34 @@ A path that starts or ends at an SRAM macro is an estimate. The worst hold path 
      - value
    * - ``clk`` skew over all registers at SS (ps)
      - none
-     - 134.6
+     - 138.5
    * - clock slew at TT, worst pin (ps)
      - 60
-     - 48.6 (``u_ll_tx.g_slot[1].word[30]``)
+     - 44.8 (``u_ll_tx.g_slot[0].word[43]``)
    * - clock pins over 60 ps at TT
      - 0
      - 0 of 12,699
 
-.. list-table:: Power on the sustained workload, func, SS (run r21)
+.. list-table:: Power on the sustained workload, func, SS (run r22)
    :header-rows: 1
    :widths: 60 40
 
    * - part
      - mW
    * - total
-     - 73.0
+     - 73.1
    * - clock network
-     - 8.1
+     - 8.4
    * - registers
-     - 9.5
+     - 9.6
    * - combinational logic
-     - 14.8
+     - 14.6
    * - SRAM macros (estimate)
      - 40.5
    * - leakage, included above
      - 1.7
 
-.. list-table:: Static IR drop at SS (run r21)
+.. list-table:: Static IR drop at SS (run r22)
    :header-rows: 1
    :widths: 14 14 18 18 36
 
@@ -169,13 +172,13 @@ A path that starts or ends at an SRAM macro is an estimate. The worst hold path 
      - worst place
    * - ``VDD``
      - 3%
-     - 2.34
-     - 14.8
+     - 2.38
+     - 15.0
      - see ``build/signoff/idetx/ir/VDD.voltage.csv``
    * - ``VSS``
      - 3%
-     - 2.01
-     - 12.7
+     - 2.06
+     - 13
      - see ``build/signoff/idetx/ir/VSS.voltage.csv``
 
 The drop is computed with each supply ideal at the bumps of the array below, three feed points along each
@@ -201,7 +204,7 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 41.0, 91.1, 141.1, 191.1, 241.1
      - 48.9, 98.9, 148.9
 
-.. list-table:: Physical checks (run r21)
+.. list-table:: Physical checks (run r22)
    :header-rows: 1
    :widths: 60 15 25
 
@@ -216,7 +219,7 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 94 of 468
    * - DRC markers in rules that stock blocks break too, not judged
      - none
-     - 32,811 in 14 rules
+     - 33,222 in 13 rules
    * - LVS
      - pass
      - pass
@@ -228,12 +231,12 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 0
    * - global-route overflow on M1 to M7 (own check)
      - 0
-     - 0 (18.83% usage)
+     - 0 (19.05% usage)
    * - slew, capacitance and fanout violations
      - 0
      - 0
 
-.. list-table:: Size (run r21)
+.. list-table:: Size (run r22)
    :header-rows: 1
    :widths: 55 20 25
 
@@ -251,27 +254,27 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 12,699
    * - placed cells
      - none
-     - 79,050
+     - 74,706
    * - standard-cell area (um2)
      - none
-     - 12,402
+     - 11,958
    * - die area (um2)
      - 44,430
      - 44,426
    * - utilization (%)
      - 40 to 55
-     - 51.0
+     - 49.9
    * - SLVT share of cells (own check)
      - 35%
      - 0%
    * - hold cells, count and type (own check)
      - none
-     - 6,851: 6,848 HB4xp67 LVT, 2 HB4xp67 RVT (ECO), 1 BUFx2
+     - 2,873: 2,861 HB4xp67 LVT, 12 HB4xp67 RVT (ECO); 320 on scan inputs
    * - hold cells, share of cell area (own check)
      - under 8%
-     - 5.64%
+     - 2.45%
 
-.. list-table:: Bench and verification (run r21)
+.. list-table:: Bench and verification (run r22)
    :header-rows: 1
    :widths: 55 20 25
 
@@ -326,14 +329,16 @@ How closure got there
 
 Three whole sign-off runs came before r18. Run r19 judged r18's routed database after the new ECO
 stage, and run r21 a build rebuilt from an empty ``build/`` (run record *Threshold-voltage ECO on the
-routed database*). Run probe judged a layout routed from a global route that had failed its own setup floor, with no ECO stage (RTL 4e68e61, flow 96c6fab, run record *First detailed
+routed database*). Run r22 judged a build from an empty ``build/`` with the scan-port budgets, the
+clock-gate and scan-chain changes and the repeatable clock stage (run record *Scan-port budgets, a
+build that repeats, and closure margins*). Run probe judged a layout routed from a global route that had failed its own setup floor, with no ECO stage (RTL 4e68e61, flow 96c6fab, run record *First detailed
 route, GDS and whole sign-off run*). Runs r16route and r16eco judged the layout of RTL 66bfce6, the first
 on its routed database (commit e9b04ca) and the second on the database of the ECO stage (commit 60f2f54),
 as told in the run record *Second whole sign-off run, the ECO stage and the final-netlist bench*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 14 15 14 15
+   :widths: 24 12 12 12 12 14 14
 
    * - figure
      - probe
@@ -341,17 +346,20 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - r16eco
      - r18
      - r21 (rebuilt, ECO)
+     - r22 (clean build, ECO)
    * - setup WNS, func SS (ps), endpoints
      - -69.1, 124
      - -43.8, 48
      - -17.5, 15
      - -15.8, 17
      - +1.9, 0
+     - +14.1, 0
    * - setup TNS, func SS (ps)
      - -2,412.6
      - -540.9
      - -86.4
      - -130.1
+     - 0
      - 0
    * - hold WNS, FF (ps), endpoints
      - -10.3, 26
@@ -359,26 +367,31 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - -5.0, 16
      - -3.8, 5 (SS -7.4, 6)
      - +3.5, 0 (SS +8.9)
+     - +6.1, 0 (SS +20.8)
    * - ``clk`` mean arrival and skew at SS (ps)
      - 445, 116
      - 423, 71
      - 422, 65
      - 468, 136
      - 467, 135
+     - 460, 139
    * - port registers from the mean (ps)
      - 59.4
      - 39.5
      - 33.4
      - 37.4
      - 37.5
+     - 80.4 (chain ends)
    * - clock slew at TT (ps)
      - 46.3
      - 52.1
      - 62.3
      - 43.4
      - 48.6
+     - 44.8
    * - slew misses after routing, SS
      - 68 pins
+     - 0
      - 0
      - 0
      - 0
@@ -389,22 +402,26 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 0
      - 0
      - 0
+     - 0
    * - static IR drop, ``VDD`` and ``VSS`` (estimate)
      - not run
      - 5.22%, 8.05%
      - 5.22%, 8.07%
      - 2.33%, 2.00%
      - 2.34%, 2.01%
+     - 2.38%, 2.06%
    * - power on the workload (mW, estimate)
      - not run
      - 71.6
      - 71.6
      - 72.9
      - 73.0
+     - 73.1
    * - final-netlist bench runs that fail in sign-off
      - 12 of 12
      - 8 of 12
      - 8 of 12
+     - 0 of 12
      - 0 of 12
      - 0 of 12
    * - scan ports in func (sdc; constrained and exceptions in r18)
@@ -413,16 +430,19 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - fail
      - sdc passes; constrained, exceptions fail
      - sdc passes; constrained, exceptions fail
+     - sdc, constrained, exceptions pass
    * - placed cells
      - 80,466
      - 81,807
      - 82,215
      - 79,051
      - 79,050
+     - 74,706
    * - mutants caught, all and control
      - 96.7%, 80%
      - 96.7%, 85%
      - 96.7%, 85%
+     - 96.7%, 90%
      - 96.7%, 90%
      - 96.7%, 90%
 
@@ -463,6 +483,16 @@ the clock stage's ``optimize_mirroring``), reached -17.2 ps at the route, and th
 ``u_tag_queue.tag_read[0]`` to a clock-gate enable, all LVT already, whose gate is clocked 216 ps
 before the launching flop.
 
+For release 1.2 the clock gates get a clock near their registers' (run record *Scan-port budgets, a
+build that repeats, and closure margins*). The register-tree balancing had put its delay buffers below
+a gate whose leaves were early, which left the gate itself early: at r18's global route 99 of the 533
+gates were clocked more than 150 ps before their registers. When every register below a gate is
+early, the delay now goes ahead of the gate, and the gates are LVT from the scan stage on, which takes
+about 15 ps off their enable setup at SS (the ECO cannot swap a cell that drives a clock net). Global
+route repairs setup to 15 ps past zero, and the ECO to 10 ps. On r18's placement the worst gate
+enable went from -13.1 to +11.1 ps at global route, and no gate was clocked more than 150 ps before
+its registers. Run r22 ended at +14.1 ps at SS, on the same kind of path, from ``u_tag_queue.tag_read[0]`` to the enable of the gate of ``g_context_entry[0]``.
+
 Hold and hold cells
 -------------------
 
@@ -485,6 +515,13 @@ stage now swaps the launching flop, or a gate of such a path, from LVT to RVT wh
 through it stays at 8 ps or more (65 cells on r18's database); run r19 met hold by +11.5 ps at SS,
 +7.7 ps at TT and +3.7 ps at FF, with no hold cell added, and run r21 by +8.9, +7.1 and +3.5 ps.
 
+For release 1.2 the clock gates are split in the scan stage, ahead of stitching, and each chain keeps
+the flops of one gate copy (and the ungated flops in groups of 32) together in snake order. On r18's
+placement this took the hold cells at global route from 6,851 (5.64% of cell area) to 2,877 (2.46%),
+for about 19,600 um more chain wire. Global route repairs hold to 8 ps past zero and the ECO to 6 ps.
+Run r22 holds 2,873 hold cells (2.45% of cell area) and met hold by +20.8 ps at SS,
++11.3 ps at TT and +6.1 ps at FF.
+
 Clock tree
 ----------
 
@@ -505,6 +542,11 @@ close a 270 ps gap, and one early net took 91 clock gates in a single round, who
 gets one delay buffer for each 20 ps at once, and a net takes moved subtrees only while it drives fewer
 than 12 loads. Repair then left one endpoint at -58.9 ps with 850 ps of setup slack, so global route
 puts a hold cell on each endpoint that repair leaves.
+
+Run r22 moved the balancing delay of early gated subtrees ahead of their clock gates, which took the
+delay buffers from 841 to 482 on the same placement. Its register leaves spread from 497 to 648 ps
+around a target of 517 ps at SS in the clock stage's estimate, and its port registers on the register tree stayed
+within 50 ps of the mean. The chain ends behind clock gates did not (see Open items).
 
 Power grid, outline and IR drop
 -------------------------------
@@ -530,17 +572,22 @@ Slew and capacitance
 --------------------
 
 Run probe missed the slew limit on 68 pins at SS, since no repair ran after routing. Global route now
-repairs slew and capacitance with a 20% margin, and no later run broke either limit.
+repairs slew and capacitance with a 20% margin, and no later run broke either limit. The scan-enable
+nets of the clock gates came closest: in run r20 the net from a BUFx24 to 37 gates of ``u_lane_odd``
+read 281 ps at global route and 320.5 ps after routing. Each scan-enable net over 240 ps at global
+route now has its loads split in two behind buffers (three nets in run r22), and the worst data slew
+of run r22 is 300.4 ps at SS, on the scan input of ``ll_dwen[7]``.
 
 Constraints of the scan ports
 -----------------------------
 
-The locked limits give the scan ports budgets in shift mode only, while the functional SDC timed them
-with 500 ps budgets, so sign-off's constraints check failed in every run. A trial that cut them with
-false paths failed two other checks in run probe's layout (an input without an input delay, and false
-paths that match no path). For r18 the functional SDC again makes the scan ports false paths, with
-``scan_en`` and ``test_mode`` held at 0, and keeps the budgets only for the flow, which leaves
-``scan_en`` free so that shift paths are repaired (commit 49e3258).
+The locked limits gave the scan ports budgets in shift mode only, while the functional SDC timed them
+with 500 ps budgets, so sign-off's sdc check failed until run r16eco. Cut with false paths, as in runs
+r18 to r21, they failed the constrained check (ports without delays) and the exceptions check (false
+paths that match no path). The limits now give them a functional budget, 500 ps on the ``clk`` chains
+and 4.5 ns on chain 15, and the functional SDC sets it in every case with no false path (commit
+1a08351). On r19's database sign-off's sdc, constrained and exceptions checks then passed, and run
+r22 passes all three.
 
 Gate-level simulation
 ---------------------
@@ -568,36 +615,37 @@ keeps an old entry in the release queue when it holds two MACs, which has never 
 and is not proved impossible, and mutant 101 holds the chip enable of ``u_txb0`` high, which costs only
 power.
 
+For release 1.2 the specification states when each macro's chip enable is high (an access in that
+cycle), and ``tests/formal/run.sh`` proves by k-induction that the transmit buffer's macros follow
+it, a proof that fails on mutant 101. Two more proofs show that mutant 23 changes no output: on the
+header parse, that group 6 never reads a kept lane where its row count reaches 0 (``s1_stream``), and
+on the cipher stage and crossbar under that property, that group 6 then takes the zero dword of the
+length block (``xbar_group6``). Sign-off's mutant check still counts both as survivors, since it runs
+no proof of its own on them. ``make test`` runs the proofs, and a proof that does not end in PASS
+fails.
+
 Open items
 ==========
 
-Each miss below stands in the pending list with its figure and cause, as left by run r21. Setup and
-hold, open after r18, are met in r19 and r21 (see Setup, and Hold and hold cells), and r21 recorded
-its figures in ``runs/signoff.csv``.
+Each miss below stands in the pending list with its figure and cause, as left by run r22. The scan-port
+constraints, open after r21, pass, and setup, hold and data slew keep the margins that the closure work
+aimed at (8 ps, 4 ps and 10 ps).
 
-Slew margin on one scan-enable net
-   Not a miss: in run r21 the worst data slew is 319.4 ps against 320 ps at FF, on the scan-enable
-   pins of the clock gates of ``u_lane_odd``'s first stage, 38 loads of one BUFx24 whose wire sets
-   most of the slew. The ECO can only make the driver LVT. Buffering the net before routing
-   (``repair_design`` with a slew margin at global route) would give margin; it changes every stage
-   from there on and was not run.
+Port-register skew of the chain ends (clocks)
+   With their functional budgets the scan ports make the first and last flop of every chain a port
+   register, which must lie within 50 ps of the mean clock arrival. In run r22, 8 of the 1,652 ``clk``
+   port registers missed at SS (worst 80.4 ps, ``u_txbuf.g_queue[1].g_entry[0].entry_word[2]``, the
+   last flop of chain 5), 6 at TT and 4 at FF, all of them chain ends behind clock-gate copies. The
+   flops on the register tree are balanced to the mean and the gated subtrees are not. Commit 417810e
+   swaps each gated ``clk`` chain end with the ungated flop nearest to its pin (25 ends on r22's
+   placement), and needs a whole run.
 
-Scan-port constraints (constrained, exceptions)
-   The specification gives ``scan_in`` and ``scan_out`` no budget in the functional mode, where
-   ``scan_en`` and ``test_mode`` are held at 0 and no path through them exists. The functional SDC cuts
-   them with false paths, so the sdc check now passes. Sign-off's constraints check then finds 16 inputs
-   without an input delay and 16 outputs without an output delay, and its exceptions check finds that
-   the two false paths match no path in any mode. With the earlier 500 ps budgets, the sdc check failed
-   instead (run r16eco), and with neither budgets nor false paths the constraints check alone fails (a
-   trial SDC on r21's build, run record *Threshold-voltage ECO on the routed database*). The locked
-   limits give the scan ports a budget only in shift mode, so no functional SDC passes all three.
-
-Mutant survivors
-   Mutants 23, 95 and 101 survive, and no port shows them. Mutant 23 came with the copies of f303e1a and
-   is caught by no run, since the dword group it changes carries only zeros where it differs (a reasoned
-   argument). Mutant 95 acts only when the release queue holds two MACs, which has never happened in
-   simulation and is not proved impossible. Mutant 101 costs only power. They are listed in the
-   testbench's notes.
+Mutant 95
+   Mutant 95 acts only when the transmit buffer's release queue holds two MACs. No bench run, no
+   directed search (over 700 runs with small TLPs, stalls and random credit) and no formal search from
+   reset reached it, and a proof on the transmit buffer alone with stated input rules found a trace
+   that the real pipeline's timing does not allow. Mutants 23 and 101 are answered by proofs in
+   ``tests/formal/`` (see Bench, coverage and mutants).
 
 Estimates and the reach of the checks
 =====================================

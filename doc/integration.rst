@@ -51,7 +51,7 @@ Pins
 Every signal pin is a 0.024 x 0.084 um rectangle at the die edge, on M5 on the north and south edges
 and on M4 on the east and west edges, with at least 0.096 um (two tracks) between pins. The table gives
 each bus with its range along the edge, measured from the lower-left corner of the die (x on the north
-and south edges, y on the east and west edges), as the committed abstract of run r21 places them.
+and south edges, y on the east and west edges), as the committed abstract of run r22 places them.
 
 The pin placer put the pins of the ``tl_``, ``ll_``, ``aes_`` and APB buses next to the registers behind
 them, so within its range a bus follows no bit order and its control pins lie among its data pins. Read
@@ -178,10 +178,10 @@ You need no phase relation between the two clocks, since every crossing between 
 inside the block. Each clock pin feeds the block's own tree. The specification states no input
 transition for the clock pins, and the trees were built and signed off with each clock pin driven by a
 ``BUFx2_ASAP7_75t_R``, so drive each pin at least that strongly. The clock pin capacitance in the SS
-models is 6.7 fF for ``clk`` and 3.2 fF for ``pclk``.
+models is 5.1 fF for ``clk`` and 3.2 fF for ``pclk``.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin.
-Balance the clocks of the neighboring registers against that arrival. Sign-off run r21 measured it
+Balance the clocks of the neighboring registers against that arrival. Sign-off run r22 measured it
 under the block's own constraints, and the timing models carry the insertion delay without on-chip
 variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge):
 
@@ -195,20 +195,20 @@ variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge):
      - ``pclk``, mean register arrival
      - ``pclk``, model min to max
    * - SS
-     - 467 ps
-     - 291 to 525 ps
-     - 164 ps
-     - 111 to 128 ps
+     - 460 ps
+     - 302 to 527 ps
+     - 159 ps
+     - 111 to 120 ps
    * - TT
-     - 341 ps
-     - 220 to 391 ps
-     - 116 ps
-     - 83 to 93 ps
+     - 336 ps
+     - 228 to 391 ps
+     - 113 ps
+     - 82 to 89 ps
    * - FF
-     - 271 ps
-     - 180 to 317 ps
-     - 89 ps
-     - 67 to 74 ps
+     - 267 ps
+     - 185 to 317 ps
+     - 87 ps
+     - 66 to 71 ps
 
 Resets
 ======
@@ -302,8 +302,8 @@ arrival.
    * - ``scan_in``, ``scan_out``
      - east
      - clk (chains 0 to 14), pclk (chain 15)
-     - false path
-     - false path
+     - 500 ps (chains 0 to 14), 4.5 ns (chain 15)
+     - 500 ps (chains 0 to 14), 4.5 ns (chain 15)
      - 4.0 ns
    * - ``rst_n``, ``presetn``
      - east
@@ -320,8 +320,9 @@ arrival.
 
 Every port is registered right behind its pin, so no port path has logic beyond one register. In the
 functional mode ``scan_en`` and ``test_mode`` are held at 0, so no flop takes its scan input and the scan
-outputs are observed only while shifting. The scan ports therefore have no functional path, and you
-treat them as false paths at the top.
+outputs are observed only while shifting. The scan ports are still constrained in that mode, with the
+link layer's budget on the ``clk`` chains and the APB budget on chain 15, so that every port has a
+budget in every mode and no exception is needed at the top.
 
 Constraints
 -----------
@@ -335,8 +336,8 @@ exceptions. They differ from the constraints that the flow and sign-off use as f
 * They apply no 5% on-chip variation, which is your choice at the top. The 10% derate of the SRAM
   macros stays, because the macros come with a typical view only.
 * The clocks are propagated by the constraints themselves.
-* In ``func``, the scan ports get neither a budget nor a false path, so your timer lists them as
-  unconstrained, and you cut them as above.
+* In ``func``, the scan ports keep the budgets above. The timing models carry their setup and hold
+  checks against the chain's clock in both modes.
 * In ``shift``, ``scan_en`` is held at 1 on the SE pins of the scan flip-flops instead of at the port,
   and has a false path. A clock gate whose SE pin is held at 1 passes no rising edge in OpenSTA, so a
   constant on the port would leave every gated register unclocked.
@@ -366,9 +367,9 @@ Scan
    * - chains
      - 16, from ``scan_in[i]`` to ``scan_out[i]``
    * - chains 0 to 14
-     - on ``clk``, balanced within 5% (841 or 842 flops each in run r21)
+     - on ``clk``, balanced within 5% (841 or 842 flops each in run r22)
    * - chain 15
-     - on ``pclk`` (67 flops in run r21)
+     - on ``pclk`` (67 flops in run r22)
    * - shift
      - both clocks at 100 MHz, ``scan_en`` = 1, ``test_mode`` = 1
    * - ``scan_en``
@@ -416,10 +417,10 @@ Static IR drop is judged at the SS corner (0.63 V), and its limit is 3% for each
 each supply as ideal at the pads, with three feed points along each pad (its center and 6 um either
 side), and gives this block the whole 3%. Any drop in your own feed to the bumps adds to the block's.
 
-On the sustained workload (one output beat per cycle), sign-off run r21 measured 73.0 mW at SS, of
+On the sustained workload (one output beat per cycle), sign-off run r22 measured 73.1 mW at SS, of
 which 40.5 mW is in the SRAM macros. The macro figure is an estimate, because the macros have
 typical-only views. That is about 116 mA on each rail, or 7.7 mA for each of the 15 bumps of a rail on
-average. Run r21 measured a static drop of 2.34% (14.8 mV) on ``VDD`` and 2.01% (12.7 mV) on ``VSS``.
+average. Run r22 measured a static drop of 2.38% (15.0 mV) on ``VDD`` and 2.06% (13 mV) on ``VSS``.
 
 Views
 =====
@@ -489,7 +490,7 @@ The committed views belong to one final database. After a whole run of the flow,
    make views
 
 This builds the hand-off views where the database has changed, runs their checks and copies the abstract
-and the six timing models into ``views/``, which you then commit. On run r21 the step took 6 minutes
+and the six timing models into ``views/``, which you then commit. On run r22 the step took 5 minutes
 with three sessions at a time (``HANDOFF_JOBS``).
 
 ``make check-views`` runs two checks on the built views, and ``make check-views-faults`` shows each of
@@ -504,17 +505,17 @@ them failing on a planted fault:
 Known limits
 ============
 
-The block is not signed off: whole sign-off run r21 ends OPEN. Setup and hold are met in both modes
-at SS, TT and FF, with small margins (setup +1.9 ps at SS, hold +3.5 ps at FF); leave the margin
-of your own flat timing on top. One miss stands in the project's pending list with its figure and
-cause:
+The block is not signed off: whole sign-off run r22 fails one check. Setup and hold are met in both
+modes at SS, TT and FF (setup +14.1 ps at SS, hold +6.1 ps at FF); leave the margin of your own flat
+timing on top. One miss stands in the project's pending list with its figure and cause:
 
-* The functional SDC cuts the scan ports with false paths, since the specification gives them no
-  functional budget. Sign-off's constraints check reports them as ports without delays, and its
-  exceptions check reports the false paths as matching no path.
+* With their functional budgets the scan ports make each chain's first and last flop a port register.
+  Eight chain ends behind clock gates lie up to 80.4 ps from the mean register arrival at SS, against
+  50 ps. The scan ports still meet their budgets in both modes, and only their registers are
+  affected.
 
 The SRAM macros come with typical-only views, so every timing path through a macro, the power and the
 IR drop are estimates. The kit has no antenna rules and no LVS deck. Sign-off's LVS traces the GDS's
 metal and vias to the cells' pins without extracting devices, and both DRC and LVS take the SRAM macros
-as their LEF pins. In run r21 the kit's DRC deck ran on 94 of the die's 468 windows, and 14 rules
+as their LEF pins. In run r22 the kit's DRC deck ran on 94 of the die's 468 windows, and 13 rules
 that stock blocks break too were not judged.

@@ -856,3 +856,8 @@ The RTL has not changed since (commit f303e1a). Runs r18 and r20 still missed se
 17.2 ps on their routed databases; the ECO stage's threshold-voltage swaps met setup and hold on both
 (runs r19 and r21, run record *Threshold-voltage ECO on the routed database*), with no change to the
 netlist's function.
+
+Run r22 (run record *Scan-port budgets, a build that repeats, and closure margins*) kept this RTL and
+changed only the flow and the constraints. It met setup, hold and slew with margin, and failed only
+the port-register skew of scan-chain ends behind clock gates, which the scan ports' functional
+budgets made port registers.
