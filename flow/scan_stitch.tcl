@@ -204,6 +204,52 @@ foreach chain $chains {
 }
 set chains $oriented
 
+# end each chain on a flop of the register tree
+# With their functional budgets the scan ports make each chain's first and
+# last flops port registers, which must lie within 50 ps of the mean clock
+# arrival. In run r22 eight chain ends hung on clock-gate copies up to 80 ps
+# late. A gated end of a clk chain swaps places with the ungated flop nearest
+# to its pin, from any clk chain, so that the chain lengths stay as they are.
+proc gated {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+set free {}
+for {set index 0} {$index < 15} {incr index} {
+  set chain [lindex $chains $index]
+  for {set at 1} {$at < [llength $chain] - 1} {incr at} {
+    set inst [lindex $chain $at]
+    if {![gated $inst] && ![string match *_sync.* [$inst getName]]} {
+      lappend free [list $index $at $inst]
+    }
+  }
+}
+set swapped_ends 0
+for {set index 0} {$index < 15} {incr index} {
+  foreach pin [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+    set at [expr {[string match scan_in* $pin] ? 0 : [llength [lindex $chains $index]] - 1}]
+    set end [lindex $chains $index $at]
+    if {![gated $end]} continue
+    set point [pin_center $pin]
+    set best {}
+    set entry 0
+    foreach candidate $free {
+      set gap [distance $point [lindex $candidate 2]]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $entry]
+      }
+      incr entry
+    }
+    if {$best eq ""} continue
+    lassign [lindex $free [lindex $best 1]] other other_at pick
+    set free [lreplace $free [lindex $best 1] [lindex $best 1]]
+    lset chains $other $other_at $end
+    lset chains $index $at $pick
+    incr swapped_ends
+  }
+}
+puts "scan: $swapped_ends chain ends swapped onto ungated flops"
+
 # move each synchronizer's first stage right ahead of its second
 # A first stage then feeds only its own second stage, and never ends a chain.
 set first_stages {}
