@@ -1,5 +1,5 @@
-Scan-port budgets, a build that repeats, and closure margins: trials t1 and t2, runs r22 and r22b
-================================================================================================
+Scan-port budgets, a build that repeats, and closure margins: trials t1 and t2, runs r22, r22b and r23
+=====================================================================================================
 
 Release 1.1 (run r21) ended SIGNOFF OPEN on ``constrained`` and ``exceptions``, and a clean checkout
 of its commit did not give its views back: that build repeated run r18's route, not r21's, and
@@ -186,7 +186,7 @@ The scan-port budgets pass every constraints check, the views equal the rebuilt 
 margins hold. The one failure comes from the same budgets: ``entry_word[2]`` is the last flop of
 chain 5 and ``leaf_product[0][448]`` the first of chain 12, and every flop over the bound is a chain
 end behind a clock-gate copy. In shift mode the same flops pass, since the bound there is 500 ps.
-The miss now stands in ``signoff/pending``. Commit 417810e swaps each gated end of a ``clk`` chain
+The miss stood in ``signoff/pending`` until run r23. Commit 417810e swaps each gated end of a ``clk`` chain
 with the ungated flop nearest to its pin, from any ``clk`` chain, so that the chain lengths stay as
 they are; on r22's placement it moved 25 ends, for about 2,800 um more chain HPWL.
 
@@ -249,3 +249,75 @@ The project's own checks in the same ``make signoff`` passed: the floorplan chec
 (SLVT 0%, hold cells 2.45%, overflow 0 at 19.05% usage, utilization 49.92%, clock, four-state, scan
 shift through all 16 chains), both view checks, and ``make gate-sim`` (24 of 24 runs). The make target
 still failed, on sign-off's verdict.
+
+Run r23: chains that end on ungated flops
+-----------------------------------------
+
+``make handoff-views`` from an empty ``build/`` at commit 417810e, then ``make signoff
+SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` at commit c2457bd, which adds the views of that build (every
+stage ``up to date``). The scan stage printed ``scan: 25 chain ends swapped onto ungated flops``, and
+the chains kept 841 or 842 flops each::
+
+   groute slow: setup WNS 5.3 ps, TNS 0.0 ps, hold WNS 13.4 ps
+   groute fast: setup WNS 252.9 ps, TNS 0.0 ps, hold WNS -8.1 ps
+   route slow: setup WNS -7.6 ps, TNS -18.3 ps, hold WNS 11.3 ps
+   route fast: setup WNS 290.5 ps, TNS 0.0 ps, hold WNS -3.9 ps
+   eco: 103 cells to LVT, 10 to RVT; setup WNS slow 10.3 ps, hold WNS slow 11.3, fast 6.3 ps
+
+   PASS  clocks       16 of 16 items passed, 2554 s
+   PASS  slack        42 of 42 items passed, 716 s
+   PASS  electrical   13 of 13 items passed, 713 s
+   PASS  rebuilt      7 of 7 items passed, 8 s
+   SIGNOFF PASS idetx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The ``clk`` port registers lie within 35.1 ps of the mean at SS (23.4 at TT, 19.4 at FF), against
+80.4 ps in run r22. The worst hold path at global route was a flop into an SRAM data input (-8.1 ps
+at FF, estimate); the ECO took hold at FF to +6.3 ps with ten swaps to RVT.
+
+.. list-table:: Release 1.1 against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - r21
+     - r23
+     - aim
+   * - setup WNS at SS (ps)
+     - +1.9
+     - +10.3 (into an SRAM input, an estimate)
+     - 8 or more
+   * - hold WNS at SS, TT, FF (ps)
+     - +8.9, +7.1, +3.5
+     - +11.3, +10.2, +6.3
+     - 4 or more
+   * - worst data slew (ps)
+     - 319.4 at FF
+     - 294.7 at SS
+     - 310 or less
+   * - port registers from the mean at SS (ps)
+     - 37.5
+     - 35.1
+     - 50
+   * - hold cells, share of cell area
+     - 6,851, 5.64%
+     - 2,941, 2.51%
+     - under 8%
+   * - placed cells
+     - 79,050
+     - 74,813
+     -
+   * - power on the workload (mW)
+     - 73.0
+     - 73.2
+     -
+   * - sign-off verdict
+     - OPEN (constrained, exceptions)
+     - PASS
+     - PASS
+
+The project's own checks in the same ``make signoff`` passed: the floorplan check, the seven own checks
+(SLVT 0%, hold cells 2.51%, overflow 0 at 19.13% usage, utilization 49.95%, clock, four-state, scan
+shift through all 16 chains), both view checks, and ``make gate-sim`` (24 of 24 runs). The make target
+ended with status 0.
+
+Not run: a second build of 417810e. Its stage inputs differ from 8ce5cff's only in the scan stage's
+script, and the clock stage that varied before runs in its own session in both.

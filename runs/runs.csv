@@ -40,3 +40,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 21d-route-r22,2026-12-27,8ce5cff,route,-0.9,-0.9,-2.3,0,74706,21261,50,0
 21e-eco-r22,2026-12-27,8ce5cff,eco,14.1,0.0,2.5,0,74706,21261,50,0
 21f-signoff-r22,2026-12-27,d0e4e98,final,14.1,0.0,6.1,0,74706,21261,49.9,0
+21g-groute-r23,2026-12-27,417810e,groute,5.3,0.0,-8.1,0,74813,21272,50,
+21h-route-r23,2026-12-27,417810e,route,-7.6,-18.3,-3.9,0,74813,21272,50,0
+21i-eco-r23,2026-12-27,417810e,eco,10.3,0.0,6.3,0,74813,21272,50,0
+21j-signoff-r23,2026-12-27,c2457bd,final,10.3,0.0,6.3,0,74813,21272,49.9,0
