@@ -4,37 +4,37 @@ idetx closure report
 
 idetx, the transmit integrity engine of the host port, is hardened as one flat level in ASAP7 at 1.0 GHz,
 with seven SRAM macros and about 75,000 placed cells on a die of 257.094 x 172.800 um. Its final layout
-was judged by the whole sign-off run r22, made by ``make signoff`` on a build from an empty
-``build/``, whose figures open this report. The SRAM macros come with
+was judged by the whole sign-off run r23, made by ``make signoff`` on a build from an empty
+``build/``, whose figures open this report. Run r23 ends SIGNOFF PASS. The SRAM macros come with
 typical-only views, so every timing path through a macro, the macro power and the IR drop are estimates,
 and they are marked as such where they appear.
 
-Final figures (run r22)
+Final figures (run r23)
 =======================
 
-Every figure in this section comes from sign-off run r22 unless its row names the project's own check
+Every figure in this section comes from sign-off run r23 unless its row names the project's own check
 that measured it on the same database.
 
-.. list-table:: Run (run r22)
+.. list-table:: Run (run r23)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - value
    * - run
-     - r22
+     - r23
    * - commit of the flow and constraints
-     - d0e4e98 (stages to the hand-off views made from an empty ``build/`` at 8ce5cff, whose stage inputs are the same; sign-off at d0e4e98, which adds the views)
+     - c2457bd (stages to the hand-off views made from an empty ``build/`` at 417810e, whose stage inputs are the same; sign-off at c2457bd, which adds the views)
    * - commit of the RTL
      - f303e1a
    * - command
      - ``make handoff-views``, then ``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record``
    * - verdict
-     - FAIL: 28 checks passed; clocks failed (port-register skew); record not applicable (the run wrote ``runs/signoff.csv``)
+     - PASS: 29 checks passed; frozen, antenna, levels, faults and record not applicable (the run wrote ``runs/signoff.csv``)
    * - rows left in the pending list
-     - clocks, added after the run
+     - none
 
-.. list-table:: Timing (run r22)
+.. list-table:: Timing (run r23)
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -45,9 +45,9 @@ that measured it on the same database.
      - FF
    * - setup WNS, func (ps)
      - 0 or more
-     - +14.1
-     - +166.2
-     - +223.5
+     - +10.3
+     - +230.2
+     - +290.4
    * - setup TNS, func (ps)
      - 0
      - 0
@@ -55,21 +55,21 @@ that measured it on the same database.
      - 0
    * - hold WNS, func (ps)
      - 0 or more
-     - +20.8
      - +11.3
-     - +6.1
+     - +10.2
+     - +6.3
    * - setup WNS, shift (ps)
      - 0 or more
-     - +201.4
-     - +445.6
-     - +582.5
+     - +183.0
+     - +434.4
+     - +572.5
    * - hold WNS, shift (ps)
      - 0 or more
-     - +20.8
      - +11.3
-     - +6.1
+     - +10.2
+     - +6.3
 
-.. list-table:: Worst paths (run r22)
+.. list-table:: Worst paths (run r23)
    :header-rows: 1
    :widths: 24 56 20
 
@@ -77,25 +77,24 @@ that measured it on the same database.
      - startpoint to endpoint
      - slack (ps)
    * - setup, func, SS
-     - ``u_tag_queue.tag_read[0]`` to the enable of ``u_tag_queue.g_context_entry[0].u_entry_gate.u_icg``
-     - +14.1
+     - ``u_txbuf.g_queue[0].queue_head[0]`` to ``u_txbuf.u_txb0.u_ram/wd_in[107]`` (an estimate)
+     - +10.3
    * - hold, func, FF
-     - ``u_txbuf.g_queue[2].g_entry[3].entry_word[113]`` to ``u_txbuf.g_queue[2].g_entry[0].entry_word[112]/SI``
-     - +6.1
+     - ``u_txbuf.g_queue[0].g_entry[0].entry_word[125]`` to ``u_txbuf.g_queue[1].g_entry[2].entry_word[125]/SI``
+     - +6.3
    * - setup, shift, SS
      - ``rst_n`` to ``u_ll_tx.g_slot[1].u_word_gate.u_icg_clone7/ENA``
-     - +201.4
+     - +183.0
    * - hold, shift, FF
-     - ``u_txbuf.g_queue[2].g_entry[3].entry_word[113]`` to ``u_txbuf.g_queue[2].g_entry[0].entry_word[112]/SI``
-     - +6.1
+     - ``u_txbuf.g_queue[0].g_entry[0].entry_word[125]`` to ``u_txbuf.g_queue[1].g_entry[2].entry_word[125]/SI``
+     - +6.3
 
-A path that starts or ends at an SRAM macro is an estimate. The worst hold path at SS runs from
-``u_ll_tx.g_slot[2].word[84]`` to the scan input of ``u_ll_tx.g_slot[3].word[127]``, and at TT from
-``u_descq.out_word[0][37]`` to the scan input of ``head_stream[0]``. The worst setup path into a scan
-port in the functional mode runs from ``u_txbuf.g_queue[0].g_entry[1].entry_word[35]`` to
-``scan_out[2]`` (+102.3 ps at SS).
+A path that starts or ends at an SRAM macro is an estimate. The worst hold path at SS and TT runs from
+``u_passthru.stage_a_data[124]`` to the scan input of ``u_passthru.stage_a_data[51]``. The worst output
+path at SS runs from the ``ll_eop`` register to its port (+152.5 ps), and no scan port is among the
+worst paths in the functional mode.
 
-.. list-table:: Clock arrival and skew (run r22)
+.. list-table:: Clock arrival and skew (run r23)
    :header-rows: 1
    :widths: 40 18 14 14 14
 
@@ -106,9 +105,9 @@ port in the functional mode runs from ``u_txbuf.g_queue[0].g_entry[1].entry_word
      - FF
    * - ``clk``, mean register arrival (ps)
      - none
-     - 460
+     - 459
      - 336
-     - 267
+     - 266
    * - ``pclk``, mean register arrival (ps)
      - none
      - 159
@@ -116,16 +115,16 @@ port in the functional mode runs from ``u_txbuf.g_queue[0].g_entry[1].entry_word
      - 87
    * - ``clk`` port registers, worst from the mean (ps)
      - 50
-     - **80.4**
-     - **62.0**
-     - **53.5**
+     - 35.1
+     - 23.4
+     - 19.4
    * - ``pclk`` port registers, worst from the mean (ps)
      - 500
      - 2.9
      - 1.5
      - 1.3
 
-.. list-table:: Clock tree (run r22)
+.. list-table:: Clock tree (run r23)
    :header-rows: 1
    :widths: 50 20 30
 
@@ -134,34 +133,34 @@ port in the functional mode runs from ``u_txbuf.g_queue[0].g_entry[1].entry_word
      - value
    * - ``clk`` skew over all registers at SS (ps)
      - none
-     - 138.5
+     - 138.9
    * - clock slew at TT, worst pin (ps)
      - 60
-     - 44.8 (``u_ll_tx.g_slot[0].word[43]``)
+     - 42.5 (``u_ll_tx.g_slot[3].word[85]``)
    * - clock pins over 60 ps at TT
      - 0
      - 0 of 12,699
 
-.. list-table:: Power on the sustained workload, func, SS (run r22)
+.. list-table:: Power on the sustained workload, func, SS (run r23)
    :header-rows: 1
    :widths: 60 40
 
    * - part
      - mW
    * - total
-     - 73.1
+     - 73.2
    * - clock network
      - 8.4
    * - registers
      - 9.6
    * - combinational logic
-     - 14.6
+     - 14.7
    * - SRAM macros (estimate)
      - 40.5
    * - leakage, included above
      - 1.7
 
-.. list-table:: Static IR drop at SS (run r22)
+.. list-table:: Static IR drop at SS (run r23)
    :header-rows: 1
    :widths: 14 14 18 18 36
 
@@ -172,13 +171,13 @@ port in the functional mode runs from ``u_txbuf.g_queue[0].g_entry[1].entry_word
      - worst place
    * - ``VDD``
      - 3%
-     - 2.38
-     - 15.0
+     - 2.34
+     - 14.8
      - see ``build/signoff/idetx/ir/VDD.voltage.csv``
    * - ``VSS``
      - 3%
-     - 2.06
-     - 13
+     - 2.01
+     - 12.7
      - see ``build/signoff/idetx/ir/VSS.voltage.csv``
 
 The drop is computed with each supply ideal at the bumps of the array below, three feed points along each
@@ -204,7 +203,7 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 41.0, 91.1, 141.1, 191.1, 241.1
      - 48.9, 98.9, 148.9
 
-.. list-table:: Physical checks (run r22)
+.. list-table:: Physical checks (run r23)
    :header-rows: 1
    :widths: 60 15 25
 
@@ -219,7 +218,7 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 94 of 468
    * - DRC markers in rules that stock blocks break too, not judged
      - none
-     - 33,222 in 13 rules
+     - 32,980 in 14 rules
    * - LVS
      - pass
      - pass
@@ -231,12 +230,12 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 0
    * - global-route overflow on M1 to M7 (own check)
      - 0
-     - 0 (19.05% usage)
+     - 0 (19.13% usage)
    * - slew, capacitance and fanout violations
      - 0
      - 0
 
-.. list-table:: Size (run r22)
+.. list-table:: Size (run r23)
    :header-rows: 1
    :widths: 55 20 25
 
@@ -254,10 +253,10 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 12,699
    * - placed cells
      - none
-     - 74,706
+     - 74,813
    * - standard-cell area (um2)
      - none
-     - 11,958
+     - 11,968
    * - die area (um2)
      - 44,430
      - 44,426
@@ -269,12 +268,12 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 0%
    * - hold cells, count and type (own check)
      - none
-     - 2,873: 2,861 HB4xp67 LVT, 12 HB4xp67 RVT (ECO); 320 on scan inputs
+     - 2,941: 2,936 HB4xp67 LVT, 5 HB4xp67 RVT (ECO); 340 on scan inputs
    * - hold cells, share of cell area (own check)
      - under 8%
-     - 2.45%
+     - 2.51%
 
-.. list-table:: Bench and verification (run r22)
+.. list-table:: Bench and verification (run r23)
    :header-rows: 1
    :widths: 55 20 25
 
@@ -331,14 +330,15 @@ Three whole sign-off runs came before r18. Run r19 judged r18's routed database 
 stage, and run r21 a build rebuilt from an empty ``build/`` (run record *Threshold-voltage ECO on the
 routed database*). Run r22 judged a build from an empty ``build/`` with the scan-port budgets, the
 clock-gate and scan-chain changes and the repeatable clock stage (run record *Scan-port budgets, a
-build that repeats, and closure margins*). Run probe judged a layout routed from a global route that had failed its own setup floor, with no ECO stage (RTL 4e68e61, flow 96c6fab, run record *First detailed
+build that repeats, and closure margins*), and run r23 the same with every scan chain ending on an
+ungated flop. Run probe judged a layout routed from a global route that had failed its own setup floor, with no ECO stage (RTL 4e68e61, flow 96c6fab, run record *First detailed
 route, GDS and whole sign-off run*). Runs r16route and r16eco judged the layout of RTL 66bfce6, the first
 on its routed database (commit e9b04ca) and the second on the database of the ECO stage (commit 60f2f54),
 as told in the run record *Second whole sign-off run, the ECO stage and the final-netlist bench*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 12 12 12 14 14
+   :widths: 20 11 11 11 11 12 12 12
 
    * - figure
      - probe
@@ -347,6 +347,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - r18
      - r21 (rebuilt, ECO)
      - r22 (clean build, ECO)
+     - r23 (release 1.2)
    * - setup WNS, func SS (ps), endpoints
      - -69.1, 124
      - -43.8, 48
@@ -354,11 +355,13 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - -15.8, 17
      - +1.9, 0
      - +14.1, 0
+     - +10.3, 0
    * - setup TNS, func SS (ps)
      - -2,412.6
      - -540.9
      - -86.4
      - -130.1
+     - 0
      - 0
      - 0
    * - hold WNS, FF (ps), endpoints
@@ -368,6 +371,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - -3.8, 5 (SS -7.4, 6)
      - +3.5, 0 (SS +8.9)
      - +6.1, 0 (SS +20.8)
+     - +6.3, 0 (SS +11.3)
    * - ``clk`` mean arrival and skew at SS (ps)
      - 445, 116
      - 423, 71
@@ -375,6 +379,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 468, 136
      - 467, 135
      - 460, 139
+     - 459, 139
    * - port registers from the mean (ps)
      - 59.4
      - 39.5
@@ -382,6 +387,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 37.4
      - 37.5
      - 80.4 (chain ends)
+     - 35.1
    * - clock slew at TT (ps)
      - 46.3
      - 52.1
@@ -389,8 +395,10 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 43.4
      - 48.6
      - 44.8
+     - 42.5
    * - slew misses after routing, SS
      - 68 pins
+     - 0
      - 0
      - 0
      - 0
@@ -403,6 +411,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 0
      - 0
      - 0
+     - 0
    * - static IR drop, ``VDD`` and ``VSS`` (estimate)
      - not run
      - 5.22%, 8.05%
@@ -410,6 +419,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 2.33%, 2.00%
      - 2.34%, 2.01%
      - 2.38%, 2.06%
+     - 2.34%, 2.01%
    * - power on the workload (mW, estimate)
      - not run
      - 71.6
@@ -417,10 +427,12 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 72.9
      - 73.0
      - 73.1
+     - 73.2
    * - final-netlist bench runs that fail in sign-off
      - 12 of 12
      - 8 of 12
      - 8 of 12
+     - 0 of 12
      - 0 of 12
      - 0 of 12
      - 0 of 12
@@ -431,6 +443,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - sdc passes; constrained, exceptions fail
      - sdc passes; constrained, exceptions fail
      - sdc, constrained, exceptions pass
+     - sdc, constrained, exceptions pass
    * - placed cells
      - 80,466
      - 81,807
@@ -438,10 +451,12 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 79,051
      - 79,050
      - 74,706
+     - 74,813
    * - mutants caught, all and control
      - 96.7%, 80%
      - 96.7%, 85%
      - 96.7%, 85%
+     - 96.7%, 90%
      - 96.7%, 90%
      - 96.7%, 90%
      - 96.7%, 90%
@@ -484,14 +499,18 @@ the clock stage's ``optimize_mirroring``), reached -17.2 ps at the route, and th
 before the launching flop.
 
 For release 1.2 the clock gates get a clock near their registers' (run record *Scan-port budgets, a
-build that repeats, and closure margins*). The register-tree balancing had put its delay buffers below
+build that repeats, and closure margins*), and run r23 the same with every scan chain ending on an
+ungated flop. The register-tree balancing had put its delay buffers below
 a gate whose leaves were early, which left the gate itself early: at r18's global route 99 of the 533
 gates were clocked more than 150 ps before their registers. When every register below a gate is
 early, the delay now goes ahead of the gate, and the gates are LVT from the scan stage on, which takes
 about 15 ps off their enable setup at SS (the ECO cannot swap a cell that drives a clock net). Global
 route repairs setup to 15 ps past zero, and the ECO to 10 ps. On r18's placement the worst gate
 enable went from -13.1 to +11.1 ps at global route, and no gate was clocked more than 150 ps before
-its registers. Run r22 ended at +14.1 ps at SS, on the same kind of path, from ``u_tag_queue.tag_read[0]`` to the enable of the gate of ``g_context_entry[0]``.
+its registers. Run r22 ended at +14.1 ps at SS, on the same kind of path, from
+``u_tag_queue.tag_read[0]`` to the enable of the gate of ``g_context_entry[0]``, and run r23 at
++10.3 ps on a path into the data input of an SRAM macro (an estimate), with every clock-gate enable
+above that.
 
 Hold and hold cells
 -------------------
@@ -520,7 +539,8 @@ the flops of one gate copy (and the ungated flops in groups of 32) together in s
 placement this took the hold cells at global route from 6,851 (5.64% of cell area) to 2,877 (2.46%),
 for about 19,600 um more chain wire. Global route repairs hold to 8 ps past zero and the ECO to 6 ps.
 Run r22 holds 2,873 hold cells (2.45% of cell area) and met hold by +20.8 ps at SS,
-+11.3 ps at TT and +6.1 ps at FF.
++11.3 ps at TT and +6.1 ps at FF. Run r23, whose chain ends swap places with ungated flops, holds 2,941
+(2.51%, 340 of them on scan inputs) and met hold by +11.3, +10.2 and +6.3 ps.
 
 Clock tree
 ----------
@@ -545,8 +565,13 @@ puts a hold cell on each endpoint that repair leaves.
 
 Run r22 moved the balancing delay of early gated subtrees ahead of their clock gates, which took the
 delay buffers from 841 to 482 on the same placement. Its register leaves spread from 497 to 648 ps
-around a target of 517 ps at SS in the clock stage's estimate, and its port registers on the register tree stayed
-within 50 ps of the mean. The chain ends behind clock gates did not (see Open items).
+around a target of 517 ps at SS in the clock stage's estimate, and its port registers on the register
+tree stayed within 50 ps of the mean. The chain ends behind clock gates did not: with their functional
+budgets the scan ports make each chain's first and last flop a port register, and 8 of r22's 1,652
+``clk`` port registers, all of them chain ends behind clock-gate copies, lay up to 80.4 ps from the
+mean at SS. The scan stage now swaps each gated end of a ``clk`` chain with the ungated flop nearest to
+its pin, from any ``clk`` chain, so that the lengths stay as they are (25 ends, commit 417810e). Run
+r23 kept its 1,639 ``clk`` port registers within 35.1 ps of the mean at SS.
 
 Power grid, outline and IR drop
 -------------------------------
@@ -575,8 +600,9 @@ Run probe missed the slew limit on 68 pins at SS, since no repair ran after rout
 repairs slew and capacitance with a 20% margin, and no later run broke either limit. The scan-enable
 nets of the clock gates came closest: in run r20 the net from a BUFx24 to 37 gates of ``u_lane_odd``
 read 281 ps at global route and 320.5 ps after routing. Each scan-enable net over 240 ps at global
-route now has its loads split in two behind buffers (three nets in run r22), and the worst data slew
-of run r22 is 300.4 ps at SS, on the scan input of ``ll_dwen[7]``.
+route now has its loads split in two behind buffers (three nets in run r22, two in r23). The worst
+data slew was 300.4 ps at SS in run r22, and 294.7 ps at SS in run r23, on the D input of
+``u_keyload.request_slot[0]``.
 
 Constraints of the scan ports
 -----------------------------
@@ -586,8 +612,8 @@ with 500 ps budgets, so sign-off's sdc check failed until run r16eco. Cut with f
 r18 to r21, they failed the constrained check (ports without delays) and the exceptions check (false
 paths that match no path). The limits now give them a functional budget, 500 ps on the ``clk`` chains
 and 4.5 ns on chain 15, and the functional SDC sets it in every case with no false path (commit
-1a08351). On r19's database sign-off's sdc, constrained and exceptions checks then passed, and run
-r22 passes all three.
+1a08351). On r19's database sign-off's sdc, constrained and exceptions checks then passed, and runs
+r22 and r23 pass all three.
 
 Gate-level simulation
 ---------------------
@@ -627,18 +653,13 @@ fails.
 Open items
 ==========
 
-Each miss below stands in the pending list with its figure and cause, as left by run r22. The scan-port
-constraints, open after r21, pass, and setup, hold and data slew keep the margins that the closure work
-aimed at (8 ps, 4 ps and 10 ps).
+The pending list is empty after run r23. The scan-port constraints, open after r21, pass, and setup,
+hold and data slew keep the margins that the closure work aimed at (8 ps, 4 ps and 10 ps). Two items
+stay open outside sign-off's verdict.
 
-Port-register skew of the chain ends (clocks)
-   With their functional budgets the scan ports make the first and last flop of every chain a port
-   register, which must lie within 50 ps of the mean clock arrival. In run r22, 8 of the 1,652 ``clk``
-   port registers missed at SS (worst 80.4 ps, ``u_txbuf.g_queue[1].g_entry[0].entry_word[2]``, the
-   last flop of chain 5), 6 at TT and 4 at FF, all of them chain ends behind clock-gate copies. The
-   flops on the register tree are balanced to the mean and the gated subtrees are not. Commit 417810e
-   swaps each gated ``clk`` chain end with the ungated flop nearest to its pin (25 ends on r22's
-   placement), and needs a whole run.
+Setup margin on an SRAM path
+   The worst setup path of run r23 at SS (+10.3 ps) ends at a data input of ``u_txb0``, whose timing
+   view is typical only with a 10% derate, so the figure is an estimate.
 
 Mutant 95
    Mutant 95 acts only when the transmit buffer's release queue holds two MACs. No bench run, no
@@ -655,7 +676,7 @@ Estimates and the reach of the checks
   2 mW give, so the power and the IR drop are estimates.
 * Activity for power comes from a simulation without cell delays, so glitch power is left out.
 * The kit has a single set of extraction rules, so SS, TT and FF share one extraction.
-* In run r18 the kit's DRC deck ran on 94 of the die's 468 windows, and 33,660 markers in 14 rules
+* In run r23 the kit's DRC deck ran on 94 of the die's 468 windows, and 32,980 markers in 14 rules
   that stock blocks break too were not judged. DRC and LVS take the SRAM macros as their LEF pins.
 * The kit has no LVS deck and no antenna rules. Sign-off's LVS traces the GDS's metal and vias to the
   cells' pins without extracting devices, and the antenna check does not apply.

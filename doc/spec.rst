@@ -857,7 +857,7 @@ The RTL has not changed since (commit f303e1a). Runs r18 and r20 still missed se
 (runs r19 and r21, run record *Threshold-voltage ECO on the routed database*), with no change to the
 netlist's function.
 
-Run r22 (run record *Scan-port budgets, a build that repeats, and closure margins*) kept this RTL and
-changed only the flow and the constraints. It met setup, hold and slew with margin, and failed only
-the port-register skew of scan-chain ends behind clock gates, which the scan ports' functional
-budgets made port registers.
+Runs r22 and r23 (run record *Scan-port budgets, a build that repeats, and closure margins*) kept this
+RTL and changed only the flow and the constraints. Run r22 met setup, hold and slew with margin, and
+failed only the port-register skew of scan-chain ends behind clock gates, which the scan ports'
+functional budgets made port registers. Run r23, whose chains end on ungated flops, ends SIGNOFF PASS.
