@@ -1,5 +1,5 @@
 Scan-port budgets, a build that repeats, and closure margins: trials t1 and t2, runs r22, r22b and r23
-=====================================================================================================
+======================================================================================================
 
 Release 1.1 (run r21) ended SIGNOFF OPEN on ``constrained`` and ``exceptions``, and a clean checkout
 of its commit did not give its views back: that build repeated run r18's route, not r21's, and
