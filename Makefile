@@ -15,14 +15,14 @@ SYNTH_INPUTS := $(RTL) flow/settings.tcl flow/synth.tcl
 FLOORPLAN_INPUTS := $(FLOW_DIR)/synth/$(DESIGN).v flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
   flow/scan.tcl flow/pins.tcl flow/pdn.tcl constraints/func.sdc
 PLACE_INPUTS := $(FLOW_DIR)/floorplan/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/place.tcl flow/checks.tcl \
-  flow/pins.tcl constraints/func.sdc
+  flow/pins.tcl flow/spares.tcl constraints/func.sdc
 SCAN_INPUTS := $(FLOW_DIR)/place/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/scan_stitch.tcl \
   constraints/func.sdc
 CLOCK_INPUTS := $(FLOW_DIR)/scan/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/figures.tcl flow/clock.tcl \
   flow/clock_balance.tcl flow/clock_mirror.tcl \
   constraints/func.sdc
 GROUTE_INPUTS := $(FLOW_DIR)/clock/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/figures.tcl \
-  flow/global_route.tcl constraints/func.sdc
+  flow/global_route.tcl flow/spares.tcl constraints/func.sdc
 ROUTE_INPUTS := $(FLOW_DIR)/groute/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/route.tcl \
   constraints/func.sdc
 ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/eco.tcl flow/eco_vt.tcl \
@@ -30,7 +30,7 @@ ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.tcl f
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/final.tcl flow/stream_gds.py
 
 .PHONY: ir-estimate own-checks gate-sim synth floorplan place scan clock groute route eco final handoff-views handoff \
-  check-views check-views-faults views images check-floorplan early test bench ci signoff
+  check-views check-views-faults check-spares-faults views images check-floorplan early test bench ci signoff
 
 synth:
 	@flow/stage.sh synth $(FLOW_DIR)/synth/$(DESIGN).v "$(SYNTH_INPUTS)" yosys -c flow/synth.tcl
@@ -93,6 +93,10 @@ check-views:
 # the view checks on planted faults
 check-views-faults:
 	python3 scripts/check_views_faults.py
+
+# the spare cell check on planted faults
+check-spares-faults: final
+	bash scripts/check_spares_faults.sh
 
 # copy the abstract and the timing models that integration reads into views/
 # The committed copies are compared with the built ones by sign-off.

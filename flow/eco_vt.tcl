@@ -30,6 +30,9 @@ proc vt_master {inst} {
 
 # swap one instance and note it
 proc vt_swap {inst to} {
+  if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+    return 0
+  }
   set master [[vt_master $inst] getName]
   set twin [vt_twin $master $to]
   if {$twin eq ""} {

@@ -156,6 +156,12 @@ estimate_parasitics -global_routing
 report_corners $stage
 report_cell_figures $stage
 report_design_area
+# keep the spare flops from here on
+# The tree is built and repair is done, so the spare flops are held like the
+# other spares through routing and the timing ECO.
+source flow/spares.tcl
+hold_spare_cells 1
+
 # connect the supplies of the added cells
 global_connect
 write_db $build_dir/$stage/$design.odb

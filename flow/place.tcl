@@ -26,6 +26,17 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# add spare cell groups where the logic lies
+# They go in after global placement and repair, so that they follow the
+# placed logic and its buffers, and legalization below finds them rows. Their
+# supplies are connected before they become dont_touch, which global_connect
+# skips.
+source flow/spares.tcl
+set block [ord::get_db_block]
+add_spare_groups $block
+global_connect
+hold_spare_cells 0
+
 # legalize
 detailed_placement
 optimize_mirroring
@@ -41,7 +52,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corners $stage
 report_design_area
-set block [ord::get_db_block]
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {

@@ -304,6 +304,12 @@ foreach chain $chains {
     }
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
+
+    # give an unloaded QN, such as a spare flop's, a net for the chain
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $previous
+    }
   }
   set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set port_driver [$port_net getFirstOutput]

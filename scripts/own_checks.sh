@@ -36,6 +36,7 @@ run hold_buffers env CHECK_DB="$database" "${openroad_command[@]}" scripts/check
 run overflow env -u CHECK_DB CHECK_GRT_REPORT="$grt_report" "${openroad_command[@]}" scripts/check_overflow.tcl
 run utilization env CHECK_DB="$database" "${openroad_command[@]}" scripts/check_utilization.tcl
 run clock env CHECK_DB="$database" "${openroad_command[@]}" scripts/check_clock.tcl
+run spares env CHECK_DB="$database" "${openroad_command[@]}" scripts/check_spares.tcl
 run four_state scripts/four_state.sh
 run scan_shift env SCAN_NETLIST="$netlist" scripts/scan_shift.sh
 

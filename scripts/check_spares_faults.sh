@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Spare cell check on planted faults
+# Usage: scripts/check_spares_faults.sh   (CHECK_DB chooses the database, by default the final one)
+# Each fault is planted in a copy of the database, and the check must fail on
+# it with the item named.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+database=${CHECK_DB:-build/flow/final/idetx.odb}
+[[ -f $database ]] || { echo "FAIL input: $database is missing"; exit 1; }
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+# fault name, item the check must fail, odb commands on the copy
+faults=(
+  "flavor|masters|[\$block findInst spare_0_nand20] swapMaster [[ord::get_db] findMaster NAND2x1_ASAP7_75t_R]"
+  "removed|mix|odb::dbInst_destroy [\$block findInst spare_0_xor20]"
+  "untied|ties|[[\$block findInst spare_0_nor20] findITerm A] disconnect"
+  "loaded|open_outputs|[[\$block findInst spare_0_inv0] findITerm Y] connect [[[\$block findInst spare_0_inv1] findITerm A] getNet]"
+  "released|dont_touch|[\$block findInst spare_0_buf20] setDoNotTouch 0"
+  "unclocked|flops|[[\$block findInst spare_0_flop0] findITerm CLK] disconnect"
+)
+failed=0
+for entry in "${faults[@]}"; do
+  IFS='|' read -r name item commands <<< "$entry"
+  printf 'read_db %s\nset block [ord::get_db_block]\n%s\nwrite_db %s\n' "$database" "$commands" "$work/$name.odb" \
+    > "$work/$name.tcl"
+  if ! openroad -exit -no_init "$work/$name.tcl" > "$work/$name.plant.log" 2>&1 || [[ ! -f $work/$name.odb ]]; then
+    echo "FAIL $name: the fault could not be planted"
+    failed=$((failed + 1))
+    continue
+  fi
+  CHECK_DB=$work/$name.odb openroad -exit -no_init scripts/check_spares.tcl > "$work/$name.log" 2>&1
+  status=$?
+  if (( status != 0 )) && grep -q "^FAIL $item:" "$work/$name.log"; then
+    echo "PASS $name: the check failed on $item"
+  else
+    echo "FAIL $name: the check did not fail on $item (exit $status)"
+    failed=$((failed + 1))
+  fi
+  rm -f "$work/$name.odb"
+done
+if (( failed )); then
+  echo "check_spares_faults: FAIL ($failed of ${#faults[@]} faults missed)"
+  exit 1
+fi
+echo "check_spares_faults: PASS (${#faults[@]} faults caught)"
