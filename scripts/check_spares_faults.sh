@@ -15,15 +15,21 @@ faults=(
   "flavor|masters|[\$block findInst spare_0_nand20] swapMaster [[ord::get_db] findMaster NAND2x1_ASAP7_75t_R]"
   "removed|mix|odb::dbInst_destroy [\$block findInst spare_0_xor20]"
   "untied|ties|[[\$block findInst spare_0_nor20] findITerm A] disconnect"
-  "loaded|open_outputs|[[\$block findInst spare_0_inv0] findITerm Y] connect [[[\$block findInst spare_0_inv1] findITerm A] getNet]"
+  "loaded|open_outputs|set net [odb::dbNet_create \$block planted]; [[\$block findInst spare_0_inv0] findITerm Y] connect \$net; [[\$block findInst spare_0_inv1] findITerm A] disconnect; [[\$block findInst spare_0_inv1] findITerm A] connect \$net"
   "released|dont_touch|[\$block findInst spare_0_buf20] setDoNotTouch 0"
   "unclocked|flops|[[\$block findInst spare_0_flop0] findITerm CLK] disconnect"
 )
 failed=0
 for entry in "${faults[@]}"; do
   IFS='|' read -r name item commands <<< "$entry"
-  printf 'read_db %s\nset block [ord::get_db_block]\n%s\nwrite_db %s\n' "$database" "$commands" "$work/$name.odb" \
-    > "$work/$name.tcl"
+  # The database refuses edits of dont_touch cells, so group 0 is released
+  # first, and held again after the edit unless the fault is the release.
+  release='foreach inst [$block getInsts] { if {[string match spare_0_* [$inst getName]]} { $inst setDoNotTouch 0 } }
+[$block findNet spare_0_tie] setDoNotTouch 0'
+  hold='foreach inst [$block getInsts] { if {[string match spare_0_* [$inst getName]] && [$inst getName] ne "spare_0_buf20"} { $inst setDoNotTouch 1 } }
+[$block findNet spare_0_tie] setDoNotTouch 1'
+  printf 'read_db %s\nset block [ord::get_db_block]\n%s\n%s\n%s\nwrite_db %s\n' "$database" "$release" "$commands" "$hold" \
+    "$work/$name.odb" > "$work/$name.tcl"
   if ! openroad -exit -no_init "$work/$name.tcl" > "$work/$name.plant.log" 2>&1 || [[ ! -f $work/$name.odb ]]; then
     echo "FAIL $name: the fault could not be planted"
     failed=$((failed + 1))
