@@ -4,8 +4,9 @@ Design review
 
 The plan of idetx was given, with the requirements, to reviewers who had no part in it. They worked
 concrete cases through it and reported only faults that they could show. The first review found the eight
-faults below, and a second review of the corrected plan found four more. Each fault was fixed in the
-specification, and each is covered by a testbench run or a layout run.
+faults below, and a second review of the corrected plan found four more. A third review, of the plan for
+spare cells and a metal-only change, found five. Each fault was fixed in the specification, and each is
+covered by a testbench run or a layout run.
 
 The testbench runs are named by their ``+test`` argument. The placement run is the first placement with
 placed timing at the SS corner and the floorplan check.
@@ -158,3 +159,64 @@ Second review
        clock, and ``rst_n`` also 4 ``pclk`` cycles.
      - setup and hold sign-off of the synchronous reset paths in both modes at both corners,
        ``+test=resets``
+
+Third review: spare cells and a metal-only change
+=================================================
+
+The plan for spare cells in the base (release 1.3) and for a drain status, STATUS.IDLE, delivered as a
+metal-only change on those masks (release 1.4) was reviewed against the specification, the interface, the
+flow and the sign-off command's documentation. The plan was fixed as below before any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - After a fatal error the offending TLP never gets its MAC and every later first beat is discarded,
+       so an IDLE that waits for every accepted TLP to leave stays 0 until the core reset, and software
+       that polls IDLE before that reset hangs. A dropped TLP never leaves on ``ll_`` either.
+     - high
+     - A dropped TLP counts until its last beat is accepted. While HALTED is 1, IDLE rises once every
+       TLP ahead of the offending one has left, and the offending TLP and the beats discarded after it
+       do not count.
+     - ``+test=errors`` of the release 1.4 testbench (IDLE read after a drop and after a fatal halt,
+       against the model)
+   * - R3-2
+     - A key load waits some cycles after ``aes_h_valid`` before KEY_BUSY rises, and again between
+       queued loads, so an IDLE built on KEY_BUSY reads 1 while a load is about to start.
+     - high
+     - A load counts from the edge that samples its hash key, one edge before its SLOT_PENDING bit is
+       set, so a read that returns SLOT_PENDING set returns IDLE 0.
+     - ``+test=slots`` of the release 1.4 testbench (STATUS polled while a slot is pending, before
+       KEY_BUSY rises)
+   * - R3-3
+     - STATUS bits 7 to 2 are constant, so the new bit has no tie to replace, and a rule that lets only
+       spare pins and ties change forbids the read-path connection that the change needs. A frozen
+       layer list holds every layer it names, so listing the signal metals fails on every rerouted wire
+       and leaves the power layers unjudged.
+     - high
+     - Only connections change: spare inputs leave their ties, and the existing pins that the new logic
+       drives move to spare outputs. The ECO's sign-off keeps ports, pins, pin order, outline, clock
+       tree, placement and base layers, and freezes the power layers M8 and M9 and their vias.
+     - sign-off of the ECO configuration with ``frozen`` judged
+   * - R3-4
+     - Sign-off takes the testbench, the RTL, gatesim, coverage and mutants from the design file, so a
+       configuration that changes only the synthesized netlist compares the changed netlist with the
+       unchanged RTL and never runs the IDLE tests. The testbench is already at its limit of twelve runs.
+     - high
+     - The ECO configuration has its own design file, naming the patched RTL, testbench and model, and
+       the IDLE checks go into existing runs.
+     - sign-off of the ECO configuration: ``rtl``, ``equiv``, bench and gatesim on the patched sources
+   * - R3-5
+     - ``frozen`` compares the ECO with the base of the same build, so a rebuilt base that differs from
+       the released one by a cell still passes, and the ECO no longer fits the released masks.
+     - medium
+     - The stage hashes of the released base's build are committed, and the ECO stage stops unless the
+       rebuilt base matches them.
+     - ``make signoff`` from an empty ``build/``, and the ECO stage's hash check seen failing on a changed
+       base

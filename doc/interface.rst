@@ -537,8 +537,8 @@ All registers are in the core domain and are cleared by a core reset only.
    * - 0x004
      - STATUS
      - RO
-     - 0x0000_0000
-     - Halt, key load and slot state.
+     - 0x0000_0004
+     - Halt, drain, key load and slot state.
    * - 0x008
      - ERROR
      - W1C
@@ -576,12 +576,64 @@ STATUS
    * - [1]
      - KEY_BUSY
      - High from the edge at which the sequencer takes H until that slot is valid again.
+   * - [2]
+     - IDLE
+     - No TLP is in the block and no key load is pending or running (see `IDLE`_). From release 1.4,
+       and 0 in earlier releases.
    * - [15:8]
      - SLOT_VALID
      - Bit s: slot s holds a complete H-power table and takes traffic.
    * - [23:16]
      - SLOT_PENDING
      - Bit s: a load for slot s has been presented and has not ended. TLPs on the slot are dropped.
+
+IDLE
+----
+
+IDLE tells you that the block has drained, so that you can reset the core, reload a slot or let the
+drive enter standby without cutting off a TLP (see `Resets at the ports`_). Release 1.4 adds it to the
+masks of release 1.3 as a metal-only change.
+
+IDLE is 1 when nothing counts in the table below. It is not a stored bit. Edge n starts cycle n, and
+what counts from edge n until edge m keeps IDLE at 0 in cycles n to m-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - what counts
+     - from and until
+   * - a TLP that is sent
+     - From the edge that accepts its first beat (``tl_valid``, ``tl_ready`` and ``tl_sop`` high) until the
+       edge at which the link layer takes its last beat, which ends the cycle with ``ll_valid`` and
+       ``ll_eop`` high.
+   * - a dropped TLP
+     - From the edge that accepts its first beat until one edge after the edge that accepts its last beat.
+   * - a key load
+     - From the first edge at which ``aes_h_valid`` is sampled high for it until the edge at which its slot
+       becomes valid again, which also clears SLOT_PENDING and KEY_BUSY. SLOT_PENDING is set one edge
+       after IDLE falls and KEY_BUSY later still, so a read that returns SLOT_PENDING set returns IDLE 0.
+
+Tags and keystream taken ahead of their TLPs do not count. A TLP that waits for credit counts until it
+is sent, so IDLE stays 0 while CREDIT_LIMIT is 0 and a TLP has been accepted.
+
+HALTED is set one edge after the edge that accepts the beat with the fatal error. The offending TLP is
+the TLP being received when that beat arrives, or the TLP that the beat starts when none is. From the
+edge that sets HALTED, the offending TLP and every beat accepted after it do not count. IDLE rises at
+the edge at which the link layer takes the last beat of the last TLP accepted ahead of the offending
+one, or at the edge that sets HALTED when none is left, unless a key load counts. Key loads still run
+while the block is halted. A load for the offending TLP's slot is the exception when an earlier beat of
+that TLP was accepted and the TLP was not dropped: it waits for the TLP's last table read, which never
+comes, and keeps IDLE at 0 until the core reset. After a halt you therefore reset the core before you
+load a key.
+
+A core reset clears everything that counts. IDLE is 1 from the first edge at which the core is in
+reset, and after the reset until a first beat is accepted or a hash key is presented. A TLP cut off by
+the reset no longer counts.
+
+A read samples IDLE together with the other STATUS bits in one core cycle during the access (see
+`APB`_). If something counted throughout the access the read returns IDLE 0, if nothing counted it
+returns 1, and if a count started or ended during the access either value can be returned.
 
 ERROR
 -----
@@ -639,9 +691,11 @@ integrity engine*, section Resets. At the ports you see the following.
 
 Transfers completed in the cycles between ``rst_n`` falling and the core entering reset are lost with the
 reset. In reset ``tl_ready``, ``aes_ks_ready``, ``aes_tag_ready``, ``aes_h_ready`` and ``ll_valid`` are
-low, and a TLP being sent stops without ``ll_eop``. The tag and keystream channels must start again with
-the entries of the first TLP that is presented after the reset, since the neighbors are reset with the
-core. Every register returns to its reset value.
+low, and a TLP being sent stops without ``ll_eop``. To reset the core without cutting off a TLP or a key
+load, you stop presenting TLPs and hash keys and wait until STATUS.IDLE reads 1 before you assert
+``rst_n``. The tag and keystream channels must start again with the entries of the first TLP that is
+presented after the reset, since the neighbors are reset with the core. Every register returns to its
+reset value.
 
 After a core reset every slot is invalid. A TLP presented in the first cycle after the reset is accepted
 once its tag is on hand and is dropped with ERROR.SLOT. A hash key presented in the first cycle after the

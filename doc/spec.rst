@@ -495,6 +495,51 @@ the edge that starts the ``ll_sop`` cycle, minus 4, minus the edge that accepted
 TLPs leave in the order in which they were accepted, without the dropped ones. The credit rule is
 specified in *idetx interface*, section Link layer.
 
+Drain status
+============
+
+A TLP being sent when the core reset arrives stops without ``ll_eop`` (*idetx interface*, section Resets
+at the ports), and up to release 1.3 no register showed that the engine had drained. Software therefore
+could not tell when it was safe to reset the core, reload a slot or let the drive enter standby. Release
+1.4 adds STATUS.IDLE for this, as a metal-only change on the masks of release 1.3. The frozen RTL stays
+as it is and the change's RTL is a patch applied to a copy. The bit is built from state that the engine
+already holds, with a few gates that spare cells provide and no register of its own. Its edges are
+specified in *idetx interface*, section IDLE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - state
+     - what it covers
+   * - ``free_descriptors[9]`` (S1)
+     - Set only at 512 free descriptors, since the count never exceeds 512. An allocated TLP counts from
+       the edge that ends its ``desc_push`` cycle until the edge at which the link layer takes its last
+       beat, because ``tlp_retire`` is registered together with ``ll_eop``.
+   * - ``desc_push`` (S1)
+     - The cycle between an allocated TLP's first beat in S1 and its count.
+   * - ``expect_sop`` (S1)
+     - The rest of a TLP whose first beat has passed S1, dropped TLPs included.
+   * - ``pin_valid`` and ``ready_before`` (S1)
+     - A beat in the input register, so IDLE falls at the edge that accepts a first beat.
+   * - ``request_valid`` and ``busy`` (key load)
+     - A hash key presented and a load running. The registered ``aes_h_valid`` sets the slot's pending
+       bit one edge later, and the neighbor holds it until ``aes_h_ready``. ``busy`` falls at the edge that
+       clears the pending bit, so the two stand for the eight pending bits with one gate.
+   * - ``halted``, ``free_descriptors[8:0]`` (S1) and ``s2_last`` (S2)
+     - The halt, below.
+
+Without a halt, IDLE is ``free_descriptors[9] & expect_sop & !desc_push & !(pin_valid & ready_before)``,
+with no key load. A fatal error stops S1, so its position and input register no longer count. The TLPs
+ahead of the offending one still retire, and the count returns to 512 free descriptors unless the
+offending TLP's first beat was allocated. That TLP keeps its descriptor, because its MAC never comes.
+Its beats before the fatal one went to S2, and the last of them was not its last beat, so ``s2_last`` is
+0. Otherwise the last beat that S1 passed to S2 was the last beat of an allocated TLP. While halted,
+IDLE is therefore ``free_descriptors[9] | (&free_descriptors[8:0] & !s2_last)``, with no key load.
+``s2_last`` has no reset, but it matters only at 511 free descriptors, which needs a TLP allocated after
+the reset. STATUS bit 2 takes IDLE in the read multiplexer, and the read register samples it with the
+other STATUS bits.
+
 Clocks
 ======
 
@@ -830,6 +875,63 @@ as its only sources, 0.1 activity on every input and the macros' stated power ad
 core, between the edge and ``u_hpt_even``. Sign-off's figure on the routed database is in the run
 records.
 
+Spare cells
+===========
+
+The base layers hold spare cells, so that a later fix of the logic can be made in the metal layers alone.
+The spares stand in groups, each of one fixed mix, spread with the logic. A change then takes the spares
+of the nearest groups, and only the nets that it touches are routed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - cell (LVT)
+     - per group
+     - use in a change
+   * - ``INVx2``
+     - 2
+     - polarity, and the select inverter of the mux
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - decodes, enables and qualifiers
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - an AND-OR or OR-AND term in one cell, such as a set or clear added to an enable
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux with one of the inverters, since the kit has no mux cell, such as a new field on a read path
+   * - ``XOR2x1``
+     - 1
+     - an inverted bit, a compare or a parity
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a delay on a hold path, or a repeater on a long new net
+   * - ``SDFHx1`` on ``clk``
+     - 1
+     - a new state bit or a retimed signal
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group
+
+The spares are LVT, the flavor of the flops and the timing-critical cells, so that a change that lands on a
+tight path is not slower than the logic that it replaces. A group takes 1.6 um2. The flow adds the groups
+after global placement and the first repair, at 1.6% of the placed cell area. The core is divided into bins
+of 16.2 um, and every bin with at least a fifth of the mean bin's cell area takes one group, the rest
+following the cell area. Further groups then go to the logic cell farthest from any group until every
+logic cell lies within 30 um of one. Each group starts at the logic cell nearest the center of its bin
+(or of its slice of the bin), so none starts in a macro halo, and legalization puts its cells in nearby
+free sites. The four groups nearest the ``pclk`` registers of the APB slave hold a second ``SDFHx1``, on
+``pclk``, for a change of the register interface.
+
+Every spare input is tied low through its group's tie cell, and the gates' outputs are open. The spare
+flops hang on the clock tree like other flops (their ``D`` is tied) and are stitched into the scan chains,
+so a flop that a change takes is already scanned. The gates and ties are ``dont_touch`` from placement
+on. The flops become ``dont_touch`` at the end of global routing, after the clock tree is built and
+repaired, since the tree builder does not take a ``dont_touch`` sink. No later stage resizes, buffers,
+removes or swaps a spare to another Vt. Chain balance, the port-register skew, the hold-cell share and the
+scan shift check all count the spares.
+
 Hierarchy
 =========
 
@@ -861,3 +963,6 @@ Runs r22 and r23 (run record *Scan-port budgets, a build that repeats, and closu
 RTL and changed only the flow and the constraints. Run r22 met setup, hold and slew with margin, and
 failed only the port-register skew of scan-chain ends behind clock gates, which the scan ports'
 functional budgets made port registers. Run r23, whose chains end on ungated flops, ends SIGNOFF PASS.
+
+Release 1.4 adds STATUS.IDLE as a metal-only change, so the RTL above stays frozen and the change's RTL
+is kept as a patch (see `Drain status`_).
