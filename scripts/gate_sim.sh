@@ -3,7 +3,8 @@
 # Usage: scripts/gate_sim.sh [netlist]   (default build/flow/final/idetx.v)
 #        GATE_SIM_RUNS="test=slots test=vectors" picks runs by name, GATE_SIM_STARTS="ones seed1"
 #        the start states, GATE_SIM_JOBS=4 the threads, GATE_SIM_TIMEOUT=7200 the seconds a run may
-#        take, GATE_SIM_OUT the build folder.
+#        take, GATE_SIM_OUT the build folder, GATE_SIM_DESIGN the design file that names the bench
+#        (default design.json).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 title=gate_sim
@@ -12,6 +13,8 @@ out=${GATE_SIM_OUT:-build/own/gate_sim}
 jobs=${GATE_SIM_JOBS:-4}
 starts=${GATE_SIM_STARTS:-ones seed1}
 run_limit_s=${GATE_SIM_TIMEOUT:-7200}
+design_file=${GATE_SIM_DESIGN:-design.json}
+export design_file
 
 fail() {
   echo "FAIL $1"
@@ -26,17 +29,18 @@ done
 kit=${FLOW_HOME:-/FLOW_HOME-not-set}/platforms/asap7/verilog/stdcell
 [[ -d $kit ]] || fail "input: kit cell models not found at $kit"
 [[ -f $netlist ]] || fail "input: netlist $netlist is missing"
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
-  || fail "input: design.json cannot be read"
+bench_files=$(python3 -c 'import json, os; print(" ".join(json.load(open(os.environ["design_file"]))["bench"]["files"]))') \
+  || fail "input: $design_file cannot be read"
+bench_dir=$(dirname "${bench_files%% *}")
 for file in $bench_files sim/fakeram_256x128.v sim/fakeram_256x64.v tests/cases/model_vectors.vec scripts/gate_sim.py; do
   [[ -f $file ]] || fail "input: $file is missing"
 done
 
 # runs of the testbench, named as the sign-off simulation names them
-mapfile -t plusargs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-(( ${#plusargs[@]} > 0 )) || fail "input: design.json lists no bench runs"
-period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-  || fail "input: design.json gives no clock period"
+mapfile -t plusargs < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ["design_file"]))["bench"]["plusargs"]))')
+(( ${#plusargs[@]} > 0 )) || fail "input: $design_file lists no bench runs"
+period_ns=$(python3 -c 'import json, os; print(json.load(open(os.environ["design_file"]))["clocks"][0]["period_ns"])') \
+  || fail "input: $design_file gives no clock period"
 selected=()
 for entry in "${plusargs[@]}"; do
   name=$(sed -e 's/^+//' -e 's/ +/,/g' <<< "$entry")
@@ -48,7 +52,7 @@ done
 for start in $starts; do
   [[ $start == ones || $start =~ ^seed[0-9]+$ ]] || fail "input: start '$start' is neither ones nor seedN"
 done
-echo "$title: netlist $netlist, ${#selected[@]} runs from $starts, $jobs threads"
+echo "$title: netlist $netlist, bench of $design_file, ${#selected[@]} runs from $starts, $jobs threads"
 
 # cell models, renamed netlist and port wrapper
 rm -rf "$out"
@@ -60,7 +64,7 @@ python3 scripts/gate_sim.py --netlist "$netlist" --kit "$kit" --out "$out" || fa
 if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --Mdir "$out/obj" --cc --main --exe --prefix Vbench \
     --top-module idetx_tb -o bench --x-initial unique --x-assign unique --output-groups "$jobs" \
-    --output-split-cfuncs 1000 --verilate-jobs "$jobs" -Itb \
+    --output-split-cfuncs 1000 --verilate-jobs "$jobs" -I"$bench_dir" \
     "$out/wrapper.v" "$out/netlist.v" "$out/cells.v" sim/fakeram_256x128.v sim/fakeram_256x64.v \
     $bench_files > "$out/verilate.log" 2>&1; then
   grep -E "%Error" "$out/verilate.log" | head -20
