@@ -3,28 +3,29 @@ idetx closure report
 ====================
 
 idetx, the transmit integrity engine of the host port, is hardened as one flat level in ASAP7 at 1.0 GHz,
-with seven SRAM macros and about 75,000 placed cells on a die of 257.094 x 172.800 um. Its final layout
-was judged by the whole sign-off run r23, made by ``make signoff`` on a build from an empty
-``build/``, whose figures open this report. Run r23 ends SIGNOFF PASS. The SRAM macros come with
+with seven SRAM macros, 119 spare-cell groups and about 76,500 placed cells on a die of 257.094 x
+172.800 um. Its final layout (release 1.3) was judged by the whole sign-off run r24, made by ``make
+signoff`` on a build from an empty ``build/``, whose figures open this report. Run r24 ends SIGNOFF
+PASS. The SRAM macros come with
 typical-only views, so every timing path through a macro, the macro power and the IR drop are estimates,
 and they are marked as such where they appear.
 
-Final figures (run r23)
+Final figures (run r24)
 =======================
 
-Every figure in this section comes from sign-off run r23 unless its row names the project's own check
+Every figure in this section comes from sign-off run r24 unless its row names the project's own check
 that measured it on the same database.
 
-.. list-table:: Run (run r23)
+.. list-table:: Run (run r24)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - value
    * - run
-     - r23
+     - r24
    * - commit of the flow and constraints
-     - c2457bd (stages to the hand-off views made from an empty ``build/`` at 417810e, whose stage inputs are the same; sign-off at c2457bd, which adds the views)
+     - bee6134 (stages to the hand-off views made from an empty ``build/`` at c4bbae4, whose stage inputs are the same; sign-off at bee6134, which adds the views)
    * - commit of the RTL
      - f303e1a
    * - command
@@ -34,7 +35,7 @@ that measured it on the same database.
    * - rows left in the pending list
      - none
 
-.. list-table:: Timing (run r23)
+.. list-table:: Timing (run r24)
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -45,9 +46,9 @@ that measured it on the same database.
      - FF
    * - setup WNS, func (ps)
      - 0 or more
-     - +10.3
-     - +230.2
-     - +290.4
+     - +12.0
+     - +255.6
+     - +310.7
    * - setup TNS, func (ps)
      - 0
      - 0
@@ -55,21 +56,21 @@ that measured it on the same database.
      - 0
    * - hold WNS, func (ps)
      - 0 or more
-     - +11.3
-     - +10.2
-     - +6.3
+     - +17.6
+     - +12.2
+     - +4.8
    * - setup WNS, shift (ps)
      - 0 or more
-     - +183.0
-     - +434.4
-     - +572.5
+     - +193.7
+     - +442.9
+     - +582.7
    * - hold WNS, shift (ps)
      - 0 or more
-     - +11.3
-     - +10.2
-     - +6.3
+     - +17.6
+     - +12.2
+     - +4.8
 
-.. list-table:: Worst paths (run r23)
+.. list-table:: Worst paths (run r24)
    :header-rows: 1
    :widths: 24 56 20
 
@@ -77,24 +78,26 @@ that measured it on the same database.
      - startpoint to endpoint
      - slack (ps)
    * - setup, func, SS
-     - ``u_txbuf.g_queue[0].queue_head[0]`` to ``u_txbuf.u_txb0.u_ram/wd_in[107]`` (an estimate)
-     - +10.3
+     - ``u_txbuf.g_queue[0].queue_head[0]`` to ``u_txbuf.u_txb0.u_ram/wd_in[74]`` (an estimate)
+     - +12.0
    * - hold, func, FF
-     - ``u_txbuf.g_queue[0].g_entry[0].entry_word[125]`` to ``u_txbuf.g_queue[1].g_entry[2].entry_word[125]/SI``
-     - +6.3
+     - ``tl_data[150]`` to ``s1_data[150]/D``
+     - +4.8
    * - setup, shift, SS
      - ``rst_n`` to ``u_ll_tx.g_slot[1].u_word_gate.u_icg_clone7/ENA``
-     - +183.0
+     - +193.7
    * - hold, shift, FF
-     - ``u_txbuf.g_queue[0].g_entry[0].entry_word[125]`` to ``u_txbuf.g_queue[1].g_entry[2].entry_word[125]/SI``
-     - +6.3
+     - ``tl_data[150]`` to ``s1_data[150]/D``
+     - +4.8
 
-A path that starts or ends at an SRAM macro is an estimate. The worst hold path at SS and TT runs from
-``u_passthru.stage_a_data[124]`` to the scan input of ``u_passthru.stage_a_data[51]``. The worst output
-path at SS runs from the ``ll_eop`` register to its port (+152.5 ps), and no scan port is among the
-worst paths in the functional mode.
+A path that starts or ends at an SRAM macro is an estimate. The worst hold path at SS runs from
+``u_tag_queue.g_tag_entry[1].data[55]`` to the scan input of
+``u_txbuf.g_queue[2].g_entry[1].entry_word[106]`` (+17.6 ps), and at TT from ``rxf_out_data[16]`` to
+the scan input of ``u_lane_odd.leaf_product[1][265]`` (+12.2 ps). The worst output path at SS runs
+from the ``ll_eop`` register to its port (+78.1 ps), and the worst output hold path from the spare flop
+``spare_117_flop0``, which ends chain 7, to ``scan_out[7]`` (+34.8 ps at FF).
 
-.. list-table:: Clock arrival and skew (run r23)
+.. list-table:: Clock arrival and skew (run r24)
    :header-rows: 1
    :widths: 40 18 14 14 14
 
@@ -103,64 +106,46 @@ worst paths in the functional mode.
      - SS
      - TT
      - FF
-   * - ``clk``, mean register arrival (ps)
+   * - ``clk``, mean port-register arrival (ps)
      - none
-     - 459
-     - 336
-     - 266
-   * - ``pclk``, mean register arrival (ps)
+     - 461
+     - 337
+     - 267
+   * - ``pclk``, mean port-register arrival (ps)
      - none
-     - 159
-     - 113
-     - 87
+     - 161
+     - 115
+     - 88
    * - ``clk`` port registers, worst from the mean (ps)
      - 50
      - 35.1
-     - 23.4
-     - 19.4
+     - 24.4
+     - 21.8
    * - ``pclk`` port registers, worst from the mean (ps)
      - 500
-     - 2.9
-     - 1.5
-     - 1.3
+     - 3.2
+     - 3.1
+     - 3.0
 
-.. list-table:: Clock tree (run r23)
+.. list-table:: Clock tree (run r24)
    :header-rows: 1
    :widths: 50 20 30
 
    * - figure
      - limit
      - value
-   * - ``clk`` skew over all registers at SS (ps)
-     - none
-     - 138.9
    * - clock slew at TT, worst pin (ps)
      - 60
-     - 42.5 (``u_ll_tx.g_slot[3].word[85]``)
+     - 47.3 (``u_ll_tx.g_slot[3].word[85]``)
    * - clock pins over 60 ps at TT
      - 0
-     - 0 of 12,699
+     - 0 of 12,822
 
-.. list-table:: Power on the sustained workload, func, SS (run r23)
-   :header-rows: 1
-   :widths: 60 40
+Power on the sustained workload is 73.7 mW at SS in the functional mode (run r24), of which the SRAM
+macros' share is an estimate. Run r24's split into clock network, registers, logic and macros was not
+read out; run r23's was 8.4, 9.6, 14.7 and 40.5 mW of 73.2 mW, with 1.7 mW of leakage.
 
-   * - part
-     - mW
-   * - total
-     - 73.2
-   * - clock network
-     - 8.4
-   * - registers
-     - 9.6
-   * - combinational logic
-     - 14.7
-   * - SRAM macros (estimate)
-     - 40.5
-   * - leakage, included above
-     - 1.7
-
-.. list-table:: Static IR drop at SS (run r23)
+.. list-table:: Static IR drop at SS (run r24)
    :header-rows: 1
    :widths: 14 14 18 18 36
 
@@ -171,13 +156,13 @@ worst paths in the functional mode.
      - worst place
    * - ``VDD``
      - 3%
-     - 2.34
-     - 14.8
+     - 2.43
+     - 15.3
      - see ``build/signoff/idetx/ir/VDD.voltage.csv``
    * - ``VSS``
      - 3%
-     - 2.01
-     - 12.7
+     - 2.10
+     - 13.2
      - see ``build/signoff/idetx/ir/VSS.voltage.csv``
 
 The drop is computed with each supply ideal at the bumps of the array below, three feed points along each
@@ -203,7 +188,7 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 41.0, 91.1, 141.1, 191.1, 241.1
      - 48.9, 98.9, 148.9
 
-.. list-table:: Physical checks (run r23)
+.. list-table:: Physical checks (run r24)
    :header-rows: 1
    :widths: 60 15 25
 
@@ -218,7 +203,7 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 94 of 468
    * - DRC markers in rules that stock blocks break too, not judged
      - none
-     - 32,980 in 14 rules
+     - 32,885 in 14 rules
    * - LVS
      - pass
      - pass
@@ -230,12 +215,12 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
      - 0
    * - global-route overflow on M1 to M7 (own check)
      - 0
-     - 0 (19.13% usage)
+     - 0 (19.22% usage)
    * - slew, capacitance and fanout violations
      - 0
      - 0
 
-.. list-table:: Size (run r23)
+.. list-table:: Size (run r24)
    :header-rows: 1
    :widths: 55 20 25
 
@@ -248,32 +233,35 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
    * - synthesized cells in all
      - none
      - 63,806
-   * - registers
+   * - registers, spare flops included
      - none
-     - 12,699
-   * - placed cells
+     - 12,822
+   * - placed cells, spares included
      - none
-     - 74,813
-   * - standard-cell area (um2)
+     - 76,512
+   * - standard-cell area (um2), spares included
      - none
-     - 11,968
+     - 12,168
+   * - spare cells (own check)
+     - 1 to 2% of cell area
+     - 119 groups, 1,551 cells and 119 ties, 190.6 um2 (1.57%)
    * - die area (um2)
      - 44,430
      - 44,426
    * - utilization (%)
      - 40 to 55
-     - 49.9
+     - 50.4
    * - SLVT share of cells (own check)
      - 35%
      - 0%
    * - hold cells, count and type (own check)
      - none
-     - 2,941: 2,936 HB4xp67 LVT, 5 HB4xp67 RVT (ECO); 340 on scan inputs
+     - 2,898
    * - hold cells, share of cell area (own check)
      - under 8%
-     - 2.51%
+     - 2.43%
 
-.. list-table:: Bench and verification (run r23)
+.. list-table:: Bench and verification (run r24)
    :header-rows: 1
    :widths: 55 20 25
 
@@ -331,14 +319,15 @@ stage, and run r21 a build rebuilt from an empty ``build/`` (run record *Thresho
 routed database*). Run r22 judged a build from an empty ``build/`` with the scan-port budgets, the
 clock-gate and scan-chain changes and the repeatable clock stage (run record *Scan-port budgets, a
 build that repeats, and closure margins*), and run r23 the same with every scan chain ending on an
-ungated flop. Run probe judged a layout routed from a global route that had failed its own setup floor, with no ECO stage (RTL 4e68e61, flow 96c6fab, run record *First detailed
+ungated flop. Run r24 (release 1.3) judged a build from an empty ``build/`` with 119 spare-cell groups
+(run record *Spare cells in the base*). Run probe judged a layout routed from a global route that had failed its own setup floor, with no ECO stage (RTL 4e68e61, flow 96c6fab, run record *First detailed
 route, GDS and whole sign-off run*). Runs r16route and r16eco judged the layout of RTL 66bfce6, the first
 on its routed database (commit e9b04ca) and the second on the database of the ECO stage (commit 60f2f54),
 as told in the run record *Second whole sign-off run, the ECO stage and the final-netlist bench*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 11 11 11 11 12 12 12
+   :widths: 16 10 10 10 10 11 11 11 11
 
    * - figure
      - probe
@@ -348,6 +337,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - r21 (rebuilt, ECO)
      - r22 (clean build, ECO)
      - r23 (release 1.2)
+     - r24 (release 1.3)
    * - setup WNS, func SS (ps), endpoints
      - -69.1, 124
      - -43.8, 48
@@ -356,11 +346,13 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - +1.9, 0
      - +14.1, 0
      - +10.3, 0
+     - +12.0, 0
    * - setup TNS, func SS (ps)
      - -2,412.6
      - -540.9
      - -86.4
      - -130.1
+     - 0
      - 0
      - 0
      - 0
@@ -372,6 +364,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - +3.5, 0 (SS +8.9)
      - +6.1, 0 (SS +20.8)
      - +6.3, 0 (SS +11.3)
+     - +4.8, 0 (SS +17.6)
    * - ``clk`` mean arrival and skew at SS (ps)
      - 445, 116
      - 423, 71
@@ -380,6 +373,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 467, 135
      - 460, 139
      - 459, 139
+     - 461 (port registers), not read
    * - port registers from the mean (ps)
      - 59.4
      - 39.5
@@ -387,6 +381,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 37.4
      - 37.5
      - 80.4 (chain ends)
+     - 35.1
      - 35.1
    * - clock slew at TT (ps)
      - 46.3
@@ -396,8 +391,10 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 48.6
      - 44.8
      - 42.5
+     - 47.3
    * - slew misses after routing, SS
      - 68 pins
+     - 0
      - 0
      - 0
      - 0
@@ -412,6 +409,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 0
      - 0
      - 0
+     - 0
    * - static IR drop, ``VDD`` and ``VSS`` (estimate)
      - not run
      - 5.22%, 8.05%
@@ -420,6 +418,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 2.34%, 2.01%
      - 2.38%, 2.06%
      - 2.34%, 2.01%
+     - 2.43%, 2.10%
    * - power on the workload (mW, estimate)
      - not run
      - 71.6
@@ -428,10 +427,12 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 73.0
      - 73.1
      - 73.2
+     - 73.7
    * - final-netlist bench runs that fail in sign-off
      - 12 of 12
      - 8 of 12
      - 8 of 12
+     - 0 of 12
      - 0 of 12
      - 0 of 12
      - 0 of 12
@@ -444,6 +445,7 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - sdc passes; constrained, exceptions fail
      - sdc, constrained, exceptions pass
      - sdc, constrained, exceptions pass
+     - sdc, constrained, exceptions pass
    * - placed cells
      - 80,466
      - 81,807
@@ -452,10 +454,12 @@ as told in the run record *Second whole sign-off run, the ECO stage and the fina
      - 79,050
      - 74,706
      - 74,813
+     - 76,512 (1,670 spares)
    * - mutants caught, all and control
      - 96.7%, 80%
      - 96.7%, 85%
      - 96.7%, 85%
+     - 96.7%, 90%
      - 96.7%, 90%
      - 96.7%, 90%
      - 96.7%, 90%
@@ -653,13 +657,19 @@ fails.
 Open items
 ==========
 
-The pending list is empty after run r23. The scan-port constraints, open after r21, pass, and setup,
-hold and data slew keep the margins that the closure work aimed at (8 ps, 4 ps and 10 ps). Two items
-stay open outside sign-off's verdict.
+The pending list is empty after run r24. Setup, hold and data slew keep the margins that the closure
+work aimed at (8 ps, 4 ps and 10 ps): +12.0 ps, +4.8 ps and 31.2 ps in run r24. Hold at FF (+4.8 ps,
+on the input path from ``tl_data[150]`` to ``s1_data[150]``) has less to spare than in run r23 (+6.3
+ps). Three items stay open outside sign-off's verdict.
 
 Setup margin on an SRAM path
-   The worst setup path of run r23 at SS (+10.3 ps) ends at a data input of ``u_txb0``, whose timing
+   The worst setup path of run r24 at SS (+12.0 ps) ends at a data input of ``u_txb0``, whose timing
    view is typical only with a 10% derate, so the figure is an estimate.
+
+Release 1.4
+   STATUS.IDLE is specified, and its RTL, testbench and model change is ``eco/idle.patch``, which
+   passed sign-off's design, bench, coverage and mutant checks on a patched copy. The metal-only ECO on
+   run r24's database and its sign-off are not done.
 
 Mutant 95
    Mutant 95 acts only when the transmit buffer's release queue holds two MACs. No bench run, no
@@ -676,7 +686,7 @@ Estimates and the reach of the checks
   2 mW give, so the power and the IR drop are estimates.
 * Activity for power comes from a simulation without cell delays, so glitch power is left out.
 * The kit has a single set of extraction rules, so SS, TT and FF share one extraction.
-* In run r23 the kit's DRC deck ran on 94 of the die's 468 windows, and 32,980 markers in 14 rules
+* In run r24 the kit's DRC deck ran on 94 of the die's 468 windows, and 32,885 markers in 14 rules
   that stock blocks break too were not judged. DRC and LVS take the SRAM macros as their LEF pins.
 * The kit has no LVS deck and no antenna rules. Sign-off's LVS traces the GDS's metal and vias to the
   cells' pins without extracting devices, and the antenna check does not apply.

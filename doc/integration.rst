@@ -6,7 +6,7 @@ idetx is the transmit integrity engine of the host port. You receive it as a har
 clock trees, power mesh and bump array. It sits between the transaction layer to the north and the link
 layer to the south, takes keystream from the AES counter pipeline on its west edge, and carries the
 receive flit bus through from its south edge to its north edge. Its function and ports are specified in
-*idetx transmit integrity engine* and *idetx interface*. The block is signed off (run r23), and what
+*idetx transmit integrity engine* and *idetx interface*. The block is signed off (run r24, release 1.3), and what
 its checks leave out is listed under `Known limits`_.
 
 Outline and placement
@@ -51,7 +51,7 @@ Pins
 Every signal pin is a 0.024 x 0.084 um rectangle at the die edge, on M5 on the north and south edges
 and on M4 on the east and west edges, with at least 0.096 um (two tracks) between pins. The table gives
 each bus with its range along the edge, measured from the lower-left corner of the die (x on the north
-and south edges, y on the east and west edges), as the committed abstract of run r23 places them.
+and south edges, y on the east and west edges), as the committed abstract of run r24 places them (the same as run r23's).
 
 The pin placer put the pins of the ``tl_``, ``ll_``, ``aes_`` and APB buses next to the registers behind
 them, so within its range a bus follows no bit order and its control pins lie among its data pins. Read
@@ -181,7 +181,7 @@ transition for the clock pins, and the trees were built and signed off with each
 models is 5.1 fF for ``clk`` and 3.2 fF for ``pclk``.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin.
-Balance the clocks of the neighboring registers against that arrival. Sign-off run r23 measured it
+Balance the clocks of the neighboring registers against that arrival. Sign-off run r24 measured it
 under the block's own constraints, and the timing models carry the insertion delay without on-chip
 variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge):
 
@@ -195,20 +195,20 @@ variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge):
      - ``pclk``, mean register arrival
      - ``pclk``, model min to max
    * - SS
-     - 459 ps
-     - 302 to 527 ps
-     - 159 ps
-     - 111 to 120 ps
+     - 461 ps
+     - 355 to 525 ps
+     - 161 ps
+     - 111 to 122 ps
    * - TT
-     - 336 ps
-     - 228 to 391 ps
-     - 113 ps
-     - 82 to 89 ps
+     - 337 ps
+     - 267 to 390 ps
+     - 115 ps
+     - 83 to 92 ps
    * - FF
-     - 266 ps
-     - 186 to 317 ps
-     - 87 ps
-     - 66 to 71 ps
+     - 267 ps
+     - 217 to 315 ps
+     - 88 ps
+     - 67 to 75 ps
 
 Resets
 ======
@@ -367,9 +367,9 @@ Scan
    * - chains
      - 16, from ``scan_in[i]`` to ``scan_out[i]``
    * - chains 0 to 14
-     - on ``clk``, balanced within 5% (841 or 842 flops each in run r23)
+     - on ``clk``, balanced within 5% (849 or 850 flops each in run r24, spare flops included)
    * - chain 15
-     - on ``pclk`` (67 flops in run r23)
+     - on ``pclk`` (71 flops in run r24, spare flops included)
    * - shift
      - both clocks at 100 MHz, ``scan_en`` = 1, ``test_mode`` = 1
    * - ``scan_en``
@@ -417,10 +417,19 @@ Static IR drop is judged at the SS corner (0.63 V), and its limit is 3% for each
 each supply as ideal at the pads, with three feed points along each pad (its center and 6 um either
 side), and gives this block the whole 3%. Any drop in your own feed to the bumps adds to the block's.
 
-On the sustained workload (one output beat per cycle), sign-off run r23 measured 73.2 mW at SS, of
-which 40.5 mW is in the SRAM macros. The macro figure is an estimate, because the macros have
+On the sustained workload (one output beat per cycle), sign-off run r24 measured 73.7 mW at SS. The
+SRAM macros' share (40.5 mW in run r23) is an estimate. The macro figure is an estimate, because the macros have
 typical-only views. That is about 116 mA on each rail, or 7.7 mA for each of the 15 bumps of a rail on
-average. Run r23 measured a static drop of 2.34% (14.8 mV) on ``VDD`` and 2.01% (12.7 mV) on ``VSS``.
+average. Run r24 measured a static drop of 2.43% (15.3 mV) on ``VDD`` and 2.10% (13.2 mV) on ``VSS``.
+
+Spare cells
+===========
+
+From release 1.3 the block holds 119 groups of spare cells, spread with its logic, so that a later fix
+can be made in the metal layers alone (*idetx transmit integrity engine*, section Spare cells). They
+do not change the abstract. A metal-only release of the block keeps its pins, outline and base layers,
+and changes only wiring on M1 to M7 inside the block, so you take its new GDS, netlist and timing
+models without touching the floorplan.
 
 Views
 =====
@@ -490,7 +499,7 @@ The committed views belong to one final database. After a whole run of the flow,
    make views
 
 This builds the hand-off views where the database has changed, runs their checks and copies the abstract
-and the six timing models into ``views/``, which you then commit. On run r23 the step took 6 minutes
+and the six timing models into ``views/``, which you then commit. On run r24 the step took 7 minutes
 with three sessions at a time (``HANDOFF_JOBS``).
 
 ``make check-views`` runs two checks on the built views, and ``make check-views-faults`` shows each of
@@ -505,8 +514,8 @@ them failing on a planted fault:
 Known limits
 ============
 
-The block is signed off: whole sign-off run r23 ends PASS, and the project's pending list is empty.
-Setup and hold are met in both modes at SS, TT and FF (setup +10.3 ps at SS, hold +6.3 ps at FF);
+The block is signed off: whole sign-off run r24 ends PASS, and the project's pending list is empty.
+Setup and hold are met in both modes at SS, TT and FF (setup +12.0 ps at SS, hold +4.8 ps at FF);
 leave the margin of your own flat timing on top. In the functional mode the scan ports carry
 budgets, although ``scan_en`` at 0 keeps every flip-flop off its scan input, so your timer times
 them like the other ports.
@@ -514,5 +523,5 @@ them like the other ports.
 The SRAM macros come with typical-only views, so every timing path through a macro, the power and the
 IR drop are estimates. The kit has no antenna rules and no LVS deck. Sign-off's LVS traces the GDS's
 metal and vias to the cells' pins without extracting devices, and both DRC and LVS take the SRAM macros
-as their LEF pins. In run r23 the kit's DRC deck ran on 94 of the die's 468 windows, and 14 rules
+as their LEF pins. In run r24 the kit's DRC deck ran on 94 of the die's 468 windows, and 14 rules
 that stock blocks break too were not judged.

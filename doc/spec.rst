@@ -924,6 +924,12 @@ logic cell lies within 30 um of one. Each group starts at the logic cell nearest
 free sites. The four groups nearest the ``pclk`` registers of the APB slave hold a second ``SDFHx1``, on
 ``pclk``, for a change of the register interface.
 
+In release 1.3 (run r24) this gave 119 groups, 110 by cell area and 9 for reach, or 190.6 um2 and
+1.57% of the cell area. Every logic cell lies within 38.7 um (Manhattan distance, after legalization
+and repair) of a spare of each kind, and every ``pclk`` register within 3.7 um of a ``pclk`` spare
+flop. ``scripts/check_spares.tcl``, one of the project's own checks, measures these figures and fails
+above 40 um or outside 1 to 2% of the cell area.
+
 Every spare input is tied low through its group's tie cell, and the gates' outputs are open. The spare
 flops hang on the clock tree like other flops (their ``D`` is tied) and are stitched into the scan chains,
 so a flop that a change takes is already scanned. The gates and ties are ``dont_touch`` from placement
@@ -963,6 +969,9 @@ Runs r22 and r23 (run record *Scan-port budgets, a build that repeats, and closu
 RTL and changed only the flow and the constraints. Run r22 met setup, hold and slew with margin, and
 failed only the port-register skew of scan-chain ends behind clock gates, which the scan ports'
 functional budgets made port registers. Run r23, whose chains end on ungated flops, ends SIGNOFF PASS.
+
+Release 1.3 (run r24, run record *Spare cells in the base*) keeps this RTL and adds the spare-cell
+groups of `Spare cells`_ in the flow. Run r24 ends SIGNOFF PASS.
 
 Release 1.4 adds STATUS.IDLE as a metal-only change, so the RTL above stays frozen and the change's RTL
 is kept as a patch (see `Drain status`_).

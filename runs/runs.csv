@@ -44,3 +44,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 21h-route-r23,2026-12-27,417810e,route,-7.6,-18.3,-3.9,0,74813,21272,50,0
 21i-eco-r23,2026-12-27,417810e,eco,10.3,0.0,6.3,0,74813,21272,50,0
 21j-signoff-r23,2026-12-27,c2457bd,final,10.3,0.0,6.3,0,74813,21272,49.9,0
+22a-groute-c1,2026-12-27,uncommitted,groute,5.5,0.0,1.3,0,76398,21456,50,
+22b-place-r24,2026-12-27,c4bbae4,place,21.3,0.0,-11.3,,69432,20405,48,
+22c-groute-r24,2026-12-27,c4bbae4,groute,-6.4,-6.4,-6.0,0,76512,21472,50,
+22d-route-r24,2026-12-27,c4bbae4,route,-19.8,-267.1,-7.0,0,76512,21472,50,0
+22e-eco-r24,2026-12-27,c4bbae4,eco,12.0,0.0,5.5,0,76512,21472,50,0
+22f-signoff-r24,2026-12-27,bee6134,final,12.0,0.0,4.8,0,76512,21472,50.4,0

@@ -8,91 +8,101 @@ and sends it on a 256-bit link-layer port at one beat per cycle. It also carries
 across the block through two register stages. The block is SystemVerilog, hardened flat in ASAP7 at
 1.0 GHz with seven SRAM macros, on a frozen die of 257.094 x 172.800 um.
 
-![Routed layout of run r23: the seven SRAMs in dark grey along the south edge, signal wires M2 to M7](runs/layout_route.png)
+![Routed layout of run r24: the seven SRAMs in dark grey along the south edge, signal wires M2 to M7](runs/layout_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings are in
 [doc/design_review.rst](doc/design_review.rst), the closure report is
 [doc/closure.rst](doc/closure.rst), and the integration notes are [doc/integration.rst](doc/integration.rst).
 
-## Release 1.2
+## Releases
 
-This commit is release 1.2 of idetx, and it is signed off. Its figures come from the whole sign-off run
-r23: `make handoff-views` from an empty `build/` at commit 417810e, then
-`make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record` at commit c2457bd, which adds the views of that
-build (no stage input changed, and every stage reported `up to date`). Run r23 ends **SIGNOFF PASS**:
-29 checks pass, and `frozen`, `antenna`, `levels`, `faults` and `record` have nothing to judge (the run
-wrote `runs/signoff.csv`). The project's own checks and `make gate-sim` pass in the same `make signoff`.
-`signoff/pending` is empty. The run record is [runs/21](runs/21-release-1.2.rst).
+| release | commit | what it adds | how to build it | sign-off |
+| --- | --- | --- | --- | --- |
+| 1.2 | d78c884 | the block, signed off | `git checkout d78c884`, then `make signoff` from an empty `build/` | r23, SIGNOFF PASS |
+| 1.3 | this commit (stage inputs of c4bbae4) | spare-cell groups in the base, for later metal-only changes | `make signoff` from an empty `build/` | r24, SIGNOFF PASS |
+| 1.4 | not released | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | not yet buildable; the change is specified and its RTL, testbench and model stand in `eco/idle.patch` | none |
 
-Run r22, the build before it, showed that the flow repeats: two builds of one commit, side by side
-from empty folders, gave equal databases at every stage and equal views byte for byte. It failed only
-on the chain ends that r23 moved.
+## Release 1.3
+
+This commit is release 1.3 of idetx, and it is signed off. It adds 119 groups of spare cells to the
+base (*idetx transmit integrity engine*, section Spare cells): 13 LVT cells and a tie cell each,
+1.57% of the cell area, with every logic cell within 38.7 um of a spare of each kind. The RTL is
+release 1.2's. The figures come from the whole sign-off run r24: `make handoff-views` from an empty
+`build/` at commit c4bbae4, then `make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record` at commit
+bee6134, which adds the views of that build (no stage input changed, and every stage reported
+`up to date`). Run r24 ends **SIGNOFF PASS**: 29 checks pass, and `frozen`, `antenna`, `levels`,
+`faults` and `record` have nothing to judge (the run wrote `runs/signoff.csv`). The project's own
+checks, the spare-cell check among them, and `make gate-sim` pass in the same `make signoff`.
+`signoff/pending` is empty. The run record is [runs/22](runs/22-release-1.3.rst).
+
+Run r24b, a second build of c4bbae4 side by side with r24 from an empty folder, gave equal databases
+at every stage and equal views byte for byte, so release 1.4 can start from a base that rebuilds
+exactly.
+
+Release 1.4 (STATUS.IDLE) is specified in *idetx interface*, section IDLE, and *idetx transmit
+integrity engine*, section Drain status. Its RTL, testbench, model and unit-bench changes are
+`eco/idle.patch`, which is applied to a copy, since the frozen RTL stays as it is. On that copy the
+sign-off command's design, bench (16 of 16), coverage (100% of lines, 99.7% of branches) and mutant
+(29 of 30, 18 of 20) checks passed in a configuration of its own, before layout. The metal-only ECO
+that maps the change onto spare cells, and its sign-off, are not done.
 
 ## Targets and measured results
 
-Each figure names the run that made it. Sign-off run r23 ran on commit c2457bd; the project's own
+Each figure names the run that made it. Sign-off run r24 ran on commit bee6134; the project's own
 checks ran on the same database in the same `make signoff`.
 
 | target (specification) | limit | measured | run |
 | --- | --- | --- | --- |
-| output beats per 1000 cycles, sustained workload | 1000 | 1000 | r23 |
-| MAC latency, sustained workload | at most 11 | 7 | r23 |
-| MAC latency, back-to-back one-beat TLPs | at most 11 | 10 | r23 |
-| pass-through latency | exactly 2 | 2 | r23 |
-| testbench, coverage | every run passes; 90% lines and branches | 16 of 16 items; 100% lines, 99.7% branches | r23 |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90% (survivors 23, 95, 101) | r23 |
-| bench on the final netlist (gatesim) | passes | passes, 24 of 24 items | r23 |
-| final netlist equal to the synthesized netlist and the RTL | proved | equiv and rtl pass | r23 |
-| die area (frozen outline) | at most 44,430 um2 | 44,426 um2 (257.094 x 172.800 um) | r23 |
-| utilization | 40 to 55% | 49.9% | r23; `scripts/check_utilization.tcl` |
-| setup, func, SS / TT / FF | 0 or more | +10.3 / +230.2 / +290.4 ps | r23 |
-| hold, func and shift, SS / TT / FF | 0 or more | +11.3 / +10.2 / +6.3 ps | r23 |
-| setup, shift mode, SS | 0 or more | +183.0 ps | r23 |
-| port-register skew from the mean | 50 ps | 35.1 ps at SS, 23.4 at TT, 19.4 at FF | r23 |
-| clock slew at TT | at most 60 ps | 42.5 ps | r23 |
-| data slew | at most 320 ps | 294.7 ps at SS | r23 |
-| static IR drop at SS | at most 3% per rail | 2.34% VDD (14.8 mV), 2.01% VSS (12.7 mV) | r23 |
-| power, sustained workload | reported | 73.2 mW (macros 40.5 mW, an estimate) | r23 |
-| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | r23 |
-| committed views equal to the rebuilt ones | within 1% | 7 of 7, equal | r23 |
-| constraints (sdc, constrained, exceptions) | pass | pass | r23 |
-| SLVT share of cells | at most 35% | 0% | r23 database, `scripts/check_slvt.tcl` |
-| hold cells | under 8% of cell area | 2.51% (2,941 cells, 340 of them on scan inputs) | r23 database, `scripts/check_hold_buffers.tcl` |
-| global-route overflow | zero on every layer | zero, 19.13% usage | r23 database, `scripts/check_overflow.tcl` |
-| scan chains | 15 on `clk` within 5%, 1 on `pclk`, each shifts | 841 to 842 flops, 67 on `pclk`; all 16 shift | r23 netlist, `scripts/scan_shift.sh` |
-| no unknown control output after reset (Icarus, four-state) | none | none | r23 run, `scripts/four_state.sh` |
-| gate-level bench with the kit's cell models | passes | passes, 24 of 24 runs | r23 netlist, `make gate-sim` |
-| builds of one commit from empty folders | equal | equal at every stage, views equal byte for byte | r22, r22b; `scripts/stage_hashes.sh` |
+| output beats per 1000 cycles, sustained workload | 1000 | 1000 | r24 |
+| MAC latency, sustained workload | at most 11 | 7 | r24 |
+| MAC latency, back-to-back one-beat TLPs | at most 11 | 10 | r24 |
+| pass-through latency | exactly 2 | 2 | r24 |
+| testbench, coverage | every run passes; 90% lines and branches | 16 of 16 items; 100% lines, 99.7% branches | r24 |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% (survivors 23, 95, 101) | r24 |
+| bench on the final netlist (gatesim) | passes | passes, 24 of 24 items | r24 |
+| final netlist equal to the synthesized netlist and the RTL | proved | equiv and rtl pass | r24 |
+| die area (frozen outline) | at most 44,430 um2 | 44,426 um2 (257.094 x 172.800 um) | r24 |
+| utilization | 40 to 55% | 50.42% | r24; `scripts/check_utilization.tcl` |
+| setup, func, SS / TT / FF (margin 8 ps at SS) | 0 or more | +12.0 / +255.6 / +310.7 ps | r24 |
+| hold, func and shift, SS / TT / FF (margin 4 ps) | 0 or more | +17.6 / +12.2 / +4.8 ps | r24 |
+| setup, shift mode, SS | 0 or more | +193.7 ps | r24 |
+| port-register skew from the mean | 50 ps | 35.1 ps at SS, 24.4 at TT, 21.8 at FF | r24 |
+| clock slew at TT | at most 60 ps | 47.3 ps | r24 |
+| data slew (margin 10 ps) | at most 320 ps | 288.8 ps at SS | r24 |
+| static IR drop at SS | at most 3% per rail | 2.43% VDD (15.3 mV), 2.10% VSS (13.2 mV) | r24 |
+| power, sustained workload | reported | 73.7 mW (macros an estimate) | r24 |
+| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | r24 |
+| committed views equal to the rebuilt ones | within 1% | 7 of 7, equal | r24 |
+| constraints (sdc, constrained, exceptions) | pass | pass | r24 |
+| spare cells: share of cell area, farthest logic cell from each kind | 1 to 2%, at most 40 um | 1.57% (119 groups), 38.7 um | r24 database, `scripts/check_spares.tcl` |
+| SLVT share of cells | at most 35% | 0% | r24 database, `scripts/check_slvt.tcl` |
+| hold cells | under 8% of cell area | 2.43% (2,898 cells) | r24 database, `scripts/check_hold_buffers.tcl` |
+| global-route overflow | zero on every layer | zero, 19.22% usage | r24 database, `scripts/check_overflow.tcl` |
+| scan chains | 15 on `clk` within 5%, 1 on `pclk`, each shifts | 849 to 850 flops, 71 on `pclk`, spares included; all 16 shift | r24 netlist, `scripts/scan_shift.sh` |
+| no unknown control output after reset (Icarus, four-state) | none | none | r24 run, `scripts/four_state.sh` |
+| gate-level bench with the kit's cell models | passes | passes, 24 of 24 runs | r24 netlist, `make gate-sim` |
+| builds of one commit from empty folders | equal | equal at every stage, views equal byte for byte | r24, r24b; `scripts/stage_hashes.sh` |
 
 ## Closed and open
 
-Closed since release 1.1 (run r21):
+Closed since release 1.2 (run r23):
 
-* **constrained, exceptions**: the locked limits now give the scan ports a functional budget (500 ps
-  on the `clk` chains, 4.5 ns on chain 15), which the functional SDC sets with no false path. Those
-  budgets make every chain's first and last flop a port register, so each `clk` chain now ends on an
-  ungated flop near its pin (run r22 failed the port-register skew on 8 chain ends behind clock gates).
-* **A build that repeats**: two builds of one commit, side by side from empty folders, parted at the
-  clock stage's `optimize_mirroring`, which mirrored 26,903 cells in one and 26,901 in the other from
-  the same state. It now runs in a session of its own, and two builds of 8ce5cff were equal at every
-  stage through the final database and the views (runs r22 and r22b).
-* **Margins**: setup +10.3 ps at SS (from +1.9), hold +6.3 ps at FF (from +3.5) and data slew
-  25.3 ps under the limit (from 0.6). The clock gates are LVT and take their balancing delay ahead of
-  them rather than below, the chains keep each gate copy's flops together (hold cells from 6,851 to
-  2,941), scan-enable nets near the slew limit are split at global route, and the repair margins
-  rose ([runs/21](runs/21-release-1.2.rst)).
-* **Mutants 101 and 23**: `tests/formal/run.sh` proves the chip-enable rule of the transmit-buffer
-  macros, which mutant 101 breaks, and proves that mutant 23 changes no output. Sign-off still
-  counts both as survivors, since the proofs lie outside it.
+* **Spare cells**: the base holds 119 spare groups, measured by `scripts/check_spares.tcl` in the
+  project's own checks (which `scripts/check_spares_faults.sh` shows failing on six planted faults),
+  with every release 1.2 target and margin kept (setup +12.0 ps at SS, hold +4.8 ps at FF, data slew
+  31.2 ps under the limit).
 
 Open:
 
+* Release 1.4: the metal-only ECO stage, its sign-off configuration and its runs.
 * Mutant 95 (the release queue holding two MACs) is neither reached in simulation nor proved
   unreachable: directed runs, a whole-core search and a proof on the transmit buffer alone with
   stated input rules were tried (tb/README.rst, section Mutants).
-* The worst setup path at SS (+10.3 ps) ends at a data input of an SRAM macro, whose timing view is
+* The worst setup path at SS (+12.0 ps) ends at a data input of an SRAM macro, whose timing view is
   typical only, so that figure is an estimate.
+* Hold at FF is +4.8 ps (target 4 ps), on the input path from `tl_data[150]` to `s1_data[150]`,
+  against +6.3 ps in release 1.2.
 
 ## Building
 
@@ -108,12 +118,17 @@ committed.
 | `make handoff` | the hand-off views of the final database under `build/flow/handoff/` and their checks; `make views` copies the abstract and the timing models into `views/` |
 | `make synth` ... `make final` | the flow, one database a stage under `build/flow/` (synth, floorplan, place, scan, clock, groute, route, eco, final); each stage reruns only when the content of its inputs changes |
 | `make ir-estimate` | the flow's static IR estimate of the grid on the placed database |
+| `make check-spares-faults` | the spare-cell check on six faults planted in copies of the final database |
 
 `THREADS` (8) pins the stages up to global route, `ROUTE_THREADS` (14) detailed routing and
 `ECO_THREADS` (14) the ECO. At these counts two builds of one commit gave equal databases at every
 stage on one machine, whose kernel reports `Intel(R) Xeon(R) Processor @ 2.00GHz` with fma, avx2 and
-avx512f; `scripts/stage_hashes.sh BUILD_A BUILD_B` compares two builds stage by stage. Builds at other
-thread counts or on another processor were not compared, and the committed views equal only a build
-that repeats this one. A whole `make signoff` from an empty `build/` takes about three hours on 15
+avx512f (runs r22 and r22b of release 1.2, r24 and r24b of release 1.3);
+`scripts/stage_hashes.sh BUILD_A BUILD_B` compares two builds stage by stage. A clean-checkout run of
+d78c884 (release 1.2) on a machine whose kernel reports AMD EPYC (avx2 and fma, no avx512f) also
+repeated run r23: its synthesis, floorplan and placement hashes equal run r22's, its global-route and
+ECO figures equal r23's, and its abstract and six timing models equal the committed views byte for
+byte; that run ended SIGNOFF PASS in 108 minutes. Builds at other thread counts were not compared,
+and the committed views equal only a build that repeats this one. A whole `make signoff` from an empty `build/` takes about three hours on 15
 cores, most of it in detailed routing, sign-off and `make gate-sim`. The run records are in
 [runs/](runs/runs.csv).
