@@ -167,3 +167,4 @@ gate-sim: final
 	bash scripts/gate_cone.sh || status=1; \
 	bash scripts/gate_sim.sh $(GATE_NETLIST) || status=1; \
 	exit $$status
+include flow/idle_eco.mk

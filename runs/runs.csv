@@ -44,3 +44,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 21h-route-r23,2026-12-27,417810e,route,-7.6,-18.3,-3.9,0,74813,21272,50,0
 21i-eco-r23,2026-12-27,417810e,eco,10.3,0.0,6.3,0,74813,21272,50,0
 21j-signoff-r23,2026-12-27,c2457bd,final,10.3,0.0,6.3,0,74813,21272,49.9,0
+22-idle-eco-sandbox,2026-12-27,uncommitted,idle,-50.9,-5364.9,6.3,,74899,,,0

@@ -1,0 +1,545 @@
+# Metal-only changes on spare cells
+
+# find an instance or a net by its netlist name
+# The database keeps bus brackets escaped, as DEF writes them.
+proc eco_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc eco_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+# find a pin given as INSTANCE/PIN
+proc eco_pin {reference} {
+  set slash [string last / $reference]
+  set inst [eco_inst [string range $reference 0 [expr {$slash - 1}]]]
+  if {$slash < 0 || $inst eq "NULL"} {
+    error "eco: no instance for pin $reference"
+  }
+  set iterm [$inst findITerm [string range $reference [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $reference"
+  }
+  return $iterm
+}
+
+# fingerprint every routed net by its wire data
+proc wire_fingerprints {} {
+  set prints [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set data {}
+    set count [$wire length]
+    for {set i 0} {$i < $count} {incr i} {
+      lappend data [$wire getOpcode $i] [$wire getData $i]
+    }
+    dict set prints [$net getName] $data
+  }
+  return $prints
+}
+
+# sum wire length per layer and count vias of the given nets, in um
+proc wire_layer_lengths {nets} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set lengths [dict create]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          dict incr lengths [$via getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+          if {![dict exists $lengths $layer]} {
+            dict set lengths $layer 0.0
+          }
+          dict set lengths $layer [expr {[dict get $lengths $layer] + [$shape getLength] / double($dbu)}]
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $paths
+  }
+  return $lengths
+}
+
+# spare kinds: the inputs that logic may take and the output
+set spare_kinds {
+  inv   {{A} Y}
+  nand2 {{A B} Y}
+  nor2  {{A B} Y}
+  aoi21 {{A1 A2 B} Y}
+  oai21 {{A1 A2 B} Y}
+  mux   {{A1 A2 B1 B2} Y}
+  xor2  {{A B} Y}
+  buf2  {{A} Y}
+  buf4  {{A} Y}
+  flop  {{D} QN}
+  pflop {{D} QN}
+}
+
+# collect the change: spare gates and moved pins
+# A gate input names an existing pin (INSTANCE/PIN, whose net it joins), an
+# existing net, or the output net of another gate. Inputs left out stay tied.
+set eco_gates {}
+set eco_moves {}
+proc spare_gate {kind name inputs output} {
+  global spare_kinds eco_gates
+  if {![dict exists $spare_kinds $kind]} {
+    error "eco: gate $name has unknown kind $kind"
+  }
+  foreach pin [dict keys $inputs] {
+    if {$pin ni [lindex [dict get $spare_kinds $kind] 0]} {
+      error "eco: gate $name ($kind) has no input $pin"
+    }
+  }
+  lappend eco_gates [list $kind $name $inputs $output]
+}
+
+proc move_pin {pin net} {
+  lappend ::eco_moves [list $pin $net]
+}
+
+# value of a key, empty when absent
+proc dict_value {dictionary key} {
+  if {[dict exists $dictionary $key]} {
+    return [dict get $dictionary $key]
+  }
+  return {}
+}
+
+# centre of a pin or a port in dbu
+proc pin_centre {object} {
+  if {[string match *dbITerm* $object]} {
+    lassign [$object getAvgXY] found x y
+    if {!$found} {
+      set box [[$object getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+  }
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# driver of a net, a pin or an input port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return ""
+}
+
+# free spares of each kind: every input on the group's tie net, output open
+proc free_spares {} {
+  global spare_kinds
+  set free [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_(\d+)_(inv|nand2|nor2|aoi21|oai21|mux|xor2|buf2|buf4|flop|pflop)\d+$} [$inst getName] -> group kind]} continue
+    lassign [dict get $spare_kinds $kind] inputs output
+    set tie spare_${group}_tie
+    set unused [expr {[[$inst findITerm $output] getNet] eq "NULL"}]
+    foreach pin $inputs {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || [$net getName] ne $tie} {
+        set unused 0
+      }
+    }
+    if {$unused} {
+      dict lappend free $kind $inst
+    }
+  }
+  return $free
+}
+
+# placed cells as name, master, place and orientation
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend places [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort -index 0 $places]
+}
+
+# apply the change to the database; return the nets whose pins changed
+proc apply_change {report_file} {
+  global spare_kinds eco_gates eco_moves
+  set block [ord::get_db_block]
+  set report [open $report_file w]
+
+  # resolve inputs to existing nets or gate outputs
+  set outputs [dict create]
+  set gate_pins [dict create]
+  foreach gate $eco_gates {
+    lassign $gate kind name inputs output
+    if {[eco_net $output] ne "NULL" || [dict exists $outputs $output]} {
+      error "eco: output net $output of $name exists already"
+    }
+    dict set outputs $output $name
+    dict set gate_pins $name [list [lindex [dict get $spare_kinds $kind] 1] $output]
+  }
+  set sources [dict create]
+  foreach gate $eco_gates {
+    lassign $gate kind name inputs output
+    dict for {pin source} $inputs {
+      if {[dict exists $outputs $source]} {
+        dict set sources $name $pin [list gate [dict get $outputs $source]]
+      } elseif {[string first / $source] >= 0} {
+        set net [[eco_pin $source] getNet]
+        if {$net eq "NULL"} {
+          error "eco: pin $source of input $name/$pin is not connected"
+        }
+        dict set sources $name $pin [list net $net]
+      } else {
+        set net [eco_net $source]
+        if {$net eq "NULL"} {
+          error "eco: no net $source for input $name/$pin"
+        }
+        dict set sources $name $pin [list net $net]
+      }
+    }
+  }
+  set moved_pins [dict create]
+  foreach move $eco_moves {
+    lassign $move pin net
+    if {![dict exists $outputs $net]} {
+      error "eco: pin $pin moves to $net, which no spare gate drives"
+    }
+    dict lappend moved_pins $net [eco_pin $pin]
+  }
+
+  # pick the nearest free spare to the centre of each gate's pins
+  # A gate whose pins are all on gates not yet placed waits for them.
+  set free [free_spares]
+  set chosen [dict create]
+  set waiting $eco_gates
+  while {[llength $waiting]} {
+    set still {}
+    foreach gate $waiting {
+      lassign $gate kind name inputs output
+      set points {}
+      dict for {pin source} [dict get $sources $name] {
+        lassign $source type what
+        if {$type eq "net"} {
+          set driver [net_driver $what]
+          if {$driver ne ""} {
+            lappend points [pin_centre $driver]
+          }
+        } elseif {[dict exists $chosen $what]} {
+          lappend points [pin_centre [[dict get $chosen $what] findITerm [lindex [dict get $gate_pins $what] 0]]]
+        }
+      }
+      foreach iterm [dict_value $moved_pins $output] {
+        lappend points [pin_centre $iterm]
+      }
+      foreach other $eco_gates {
+        lassign $other other_kind other_name other_inputs
+        if {[dict exists $chosen $other_name] && $output in [dict values $other_inputs]} {
+          foreach {pin source} $other_inputs {
+            if {$source eq $output} {
+              lappend points [pin_centre [[dict get $chosen $other_name] findITerm $pin]]
+            }
+          }
+        }
+      }
+      if {![llength $points]} {
+        lappend still $gate
+        continue
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      set best ""
+      set best_distance 0
+      foreach inst [dict_value $free $kind] {
+        if {$inst in [dict values $chosen]} continue
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "eco: no free $kind spare left for $name"
+      }
+      dict set chosen $name $best
+      puts $report [format "gate %s (%s): %s, %.1f um from the centre of %d pins" $name $kind [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [llength $points]]
+    }
+    if {[llength $still] == [llength $waiting]} {
+      error "eco: gates [lmap gate $still {lindex $gate 1}] connect to no placed pin"
+    }
+    set waiting $still
+  }
+
+  # connect the spares and move the pins
+  set changed [dict create]
+  foreach gate $eco_gates {
+    lassign $gate kind name inputs output
+    set inst [dict get $chosen $name]
+    $inst setDoNotTouch 0
+    set net [odb::dbNet_create $block $output]
+    dict set changed $output $net
+    [$inst findITerm [lindex [dict get $spare_kinds $kind] 1]] connect $net
+  }
+  foreach gate $eco_gates {
+    lassign $gate kind name inputs output
+    set inst [dict get $chosen $name]
+    dict for {pin source} [dict get $sources $name] {
+      lassign $source type what
+      if {$type eq "gate"} {
+        set net [eco_net [lindex [dict get $gate_pins $what] 1]]
+      } else {
+        set net $what
+      }
+      set iterm [$inst findITerm $pin]
+      set tie [$iterm getNet]
+      $tie setDoNotTouch 0
+      dict set changed [$tie getName] $tie
+      dict set changed [$net getName] $net
+      $iterm disconnect
+      $iterm connect $net
+      puts $report "connect [$inst getName]/$pin: [$tie getName] -> [$net getName]"
+    }
+  }
+  dict for {output iterms} $moved_pins {
+    set net [eco_net $output]
+    foreach iterm $iterms {
+      set old [$iterm getNet]
+      dict set changed [$old getName] $old
+      $iterm disconnect
+      $iterm connect $net
+      puts $report "move [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: [$old getName] -> $output"
+    }
+  }
+
+  # hold the spares and ties again
+  foreach inst [dict values $chosen] {
+    $inst setDoNotTouch 1
+  }
+  dict for {name net} $changed {
+    if {[string match spare_*_tie $name]} {
+      $net setDoNotTouch 1
+    }
+  }
+  close $report
+  return [dict values $changed]
+}
+
+# sum two sets of lengths per layer
+proc add_lengths {first second} {
+  dict for {layer length} $second {
+    if {[dict exists $first $layer]} {
+      set length [expr {[dict get $first $layer] + $length}]
+    }
+    dict set first $layer $length
+  }
+  return $first
+}
+
+# make every net but the given ones special, its wire turned into special wires
+# The detailed router neither routes nor moves a special net, so the held nets
+# keep every shape while the others are routed around them.
+proc hold_nets {routed_names} {
+  set block [ord::get_db_block]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set held 0
+  set boxes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $routed_names} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      set paths [odb::dbWirePathItr]
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            odb::dbSBox_create $swire $via $x $y NONE
+          } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          }
+          incr boxes
+        }
+      }
+      odb::delete_dbWirePathItr $paths
+      odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+  }
+  puts "eco: $held nets held as special nets with $boxes shapes"
+}
+
+# nets named in a detailed router's violation report
+proc violation_nets {report_file} {
+  set names {}
+  set handle [open $report_file r]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $handle
+  return [lsort -unique $names]
+}
+
+# rebuild the wires of the given nets from the routing statements of a DEF
+# The wires are encoded as the DEF reader encodes them, so every other net of
+# the database keeps its wire unchanged.
+proc splice_routes {def_file net_names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set wanted [dict create]
+  foreach name $net_names {
+    dict set wanted $name 1
+  }
+  set handle [open $def_file r]
+  set in_nets 0
+  set current ""
+  set text ""
+  set routes [dict create]
+  set scale 1.0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+      set scale [expr {[$block getDbUnitsPerMicron] / double($def_units)}]
+    } elseif {[string match "NETS *" $line]} {
+      set in_nets 1
+    } elseif {[string match "END NETS*" $line]} {
+      break
+    } elseif {$in_nets && [regexp {^\s*- (\S+)} $line -> name]} {
+      set current ""
+      if {[dict exists $wanted $name]} {
+        set current $name
+        set text ""
+      }
+    }
+    if {$current ne ""} {
+      append text " $line"
+      if {[string match "*;" [string trimright $line]]} {
+        dict set routes $current $text
+        set current ""
+      }
+    }
+  }
+  close $handle
+
+  set spliced 0
+  foreach name $net_names {
+    if {![dict exists $routes $name]} {
+      error "eco: net $name is missing from $def_file"
+    }
+    set text [dict get $routes $name]
+    set start [string first "+ ROUTED" $text]
+    if {$start < 0} {
+      puts "eco: net $name has no route in $def_file"
+      continue
+    }
+    set tokens [regexp -all -inline {\S+} [string range $text [expr {$start + 2}] end]]
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::new_dbWireEncoder]
+    $encoder begin $wire
+    set x 0
+    set y 0
+    set count [llength $tokens]
+    for {set i 0} {$i < $count} {incr i} {
+      set token [lindex $tokens $i]
+      switch -- $token {
+        ROUTED - NEW {
+          set layer [$tech findLayer [lindex $tokens [incr i]]]
+          if {$layer eq "NULL"} {
+            error "eco: net $name names no layer at [lindex $tokens $i]"
+          }
+          $encoder newPath $layer ROUTED
+        }
+        ( {
+          set values {}
+          while {[set token [lindex $tokens [incr i]]] ne ")"} {
+            lappend values $token
+          }
+          lassign $values point_x point_y extension
+          if {$point_x ne "*"} {
+            set x [expr {round($point_x * $scale)}]
+          }
+          if {$point_y ne "*"} {
+            set y [expr {round($point_y * $scale)}]
+          }
+          if {$extension eq ""} {
+            $encoder addPoint $x $y
+          } else {
+            $encoder addPoint $x $y [expr {round($extension * $scale)}]
+          }
+        }
+        RECT {
+          set corners [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
+          incr i 6
+          $encoder addRect {*}[lmap value $corners {expr {round($value * $scale)}}]
+        }
+        ; - + {
+          break
+        }
+        default {
+          set via [$tech findVia $token]
+          if {$via ne "NULL"} {
+            $encoder addTechVia $via
+          } else {
+            set via [$block findVia $token]
+            if {$via eq "NULL"} {
+              error "eco: net $name, unread routing token $token"
+            }
+            $encoder addVia $via
+          }
+        }
+      }
+    }
+    $encoder end
+    odb::delete_dbWireEncoder $encoder
+    incr spliced
+  }
+  puts "eco: $spliced routed nets spliced from $def_file"
+}
