@@ -29,7 +29,7 @@ ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.tcl f
   constraints/func.sdc
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/final.tcl flow/stream_gds.py
 
-.PHONY: ir-estimate own-checks gate-sim synth floorplan place scan clock groute route eco final handoff-views handoff \
+.PHONY: bench-idle ir-estimate own-checks gate-sim synth floorplan place scan clock groute route eco final handoff-views handoff \
   check-views check-views-faults check-spares-faults views images check-floorplan early test bench ci signoff
 
 synth:
@@ -141,8 +141,12 @@ SIGNOFF_ARGS ?=
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
 
+# the patched copy's testbench of release 1.4 through sign-off
+bench-idle: eco-src
+	signoff run signoff/$(DESIGN)-idle.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/idle-bench
+
 # the test command of the project
-ci: test bench place check-floorplan early
+ci: test bench bench-idle place check-floorplan early
 
 # the project's own checks that sign-off does not cover, each a make target
 SIGNOFF_CHECKS := check-floorplan own-checks check-views gate-sim
@@ -167,3 +171,4 @@ gate-sim: final
 	bash scripts/gate_cone.sh || status=1; \
 	bash scripts/gate_sim.sh $(GATE_NETLIST) || status=1; \
 	exit $$status
+include flow/idle_eco.mk

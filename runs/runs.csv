@@ -50,3 +50,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 22d-route-r24,2026-12-27,c4bbae4,route,-19.8,-267.1,-7.0,0,76512,21472,50,0
 22e-eco-r24,2026-12-27,c4bbae4,eco,12.0,0.0,5.5,0,76512,21472,50,0
 22f-signoff-r24,2026-12-27,bee6134,final,12.0,0.0,4.8,0,76512,21472,50.4,0
+23a-idle-eco-copy,2026-12-27,uncommitted,idle,-50.9,-5364.9,6.3,,74899,,,0
+23b-idle-eco-r24,2026-12-27,uncommitted,idle,11.9,0.0,5.5,,76512,,,0

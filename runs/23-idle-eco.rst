@@ -1,0 +1,114 @@
+STATUS.IDLE as a metal-only change: held wires, on a copy of release 1.2 and on release 1.3
+=============================================================================================
+
+``make idle-eco`` connects spare cells of the release 1.3 base to the logic that
+``eco/idle_change.tcl`` describes and routes only the nets whose pins changed. It was developed on a copy
+of release 1.2's final database (run r23) with six spare groups added by a scratch script, before the
+base of release 1.3 was built, and then run on that base. Every run used 4 threads.
+
+The copy's groups hold the mix of the base (two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, an
+``AOI21x1``, an ``OAI21x1``, an ``AO22x1``, an ``XOR2x1``, a ``BUFx2``, a ``BUFx4``, an ``SDFHx1`` on a
+``clk`` leaf and a ``TIELOx1``; two groups with a second ``SDFHx1`` on ``pclk``), 86 cells in all. The
+scratch script took out the fill, legalized the spares alone (at most 2.6 um of displacement), filled
+again and routed the tie and clock nets. Its flops are not on the chains, and its groups stand 40 to
+65 um apart, against bins of 16.2 um in the base.
+
+Detailed routing in the session of the change
+---------------------------------------------
+
+The copy's new nets were routed as the stock ECO round does it: ``global_route -start_incremental``,
+the edits, ``odb::dbWire_destroy`` on each changed net, ``-end_incremental`` and ``detailed_route``. The
+router took 14.5 minutes for pin access of all 80,892 instances, assigned tracks to every net of the
+block and ran its first iteration over the whole die::
+
+   [INFO DRT-0184] Done with 328149 vertical wires in 10 frboxes and 242622 horizontal wires in 7 frboxes.
+   [INFO DRT-0199]   Number of violations = 124.      (iteration 0, 15 minutes)
+   [INFO DRT-0199]   Number of violations = 0.        (iteration 3, 50 minutes in all)
+
+A comparison of every net's wire data before and after showed 33 nets outside the change with other
+wires, among them the clock net ``clknet_1_0__leaf_u_lane_even.stage1_clk_clone12``. The router thus
+moves neighbours and clock wires in such a session, so the change is routed another way.
+
+Held wires
+----------
+
+``flow/idle_eco.tcl`` applies the change to the database, takes off the changed nets' wires and
+writes the patched design as DEF. ``flow/spare_route.tcl`` reads that DEF in a session of its own,
+turns every other net into a special net whose wire shapes become special wires, and routes the
+changed nets around them. The stage then rebuilds only those nets' wires from the routed DEF with the
+database's wire encoder, so every other net keeps its wire data exactly. The rebuild was checked on
+507 nets of the release 1.2 database (a clock net among them): taken off and rebuilt from that
+database's own DEF, each had the same wire data as before.
+
+On the copy, the first route of the change ended with two shorts that the router could not remove in
+64 iterations (50 minutes)::
+
+   violation type: Short
+       srcs: net:_038500_ net:idle_expect_first
+       bbox = (99.6480, 146.2760) - (99.6660, 146.3820) on Layer M3
+
+Each lies on the output pin of a spare gate, which no net reached in the base, under a neighbour's
+wire. The stage now stops a route after 20 iterations and routes again with the held neighbours that
+the violations name, for at most three attempts.
+
+Release 1.3
+-----------
+
+The stage on the final database of release 1.3 (commit c4bbae4, 119 spare groups), with the change
+of ``eco/idle_change.tcl``::
+
+   idle: 16 spare gates, 1 moved pins
+   idle: 44 nets changed their pins
+   idle: attempt 0, eco: 2 held neighbours in violations: _026516_ _039833_      (463 s)
+   idle: attempt 1, [INFO DRT-0199]   Number of violations = 0.                    (507 s)
+   idle: 44 nets with changed pins and 2 neighbours routed again, no other wire changed
+
+Both shorts of the first attempt lay on M2 at the output of ``spare_64_nor20``. The gates took spares
+0.6 to 15.3 um from the centre of their pins. Wire of the 46 rerouted nets, in um (vias as counts):
+
+=====  ======  ======  =======
+layer  before  after   change
+=====  ======  ======  =======
+M2     76.5    246.9   +170.4
+M3     106.4   324.4   +218.1
+M4     69.3    215.0   +145.7
+M5     0.3     28.6    +28.2
+M6     0.0     89.6    +89.6
+M7     0.0     0.6     +0.6
+vias   661     1316    +655
+=====  ======  ======  =======
+
+Timing in the flow's way (``report_corners``) barely moves, and the new path into ``reg_rdata[2]``
+has room at both corners:
+
+=====================  =======  ======
+ps                     base     change
+=====================  =======  ======
+setup WNS, SS          +12.0    +11.9
+hold WNS, SS           +17.6    +17.6
+setup WNS, FF          +253.4   +253.3
+hold WNS, FF           +5.5     +5.5
+into reg_rdata[2], SS  ..       +282.3 setup
+into reg_rdata[2], FF  ..       +75.1 hold
+=====================  =======  ======
+
+With case analysis in shift mode the change ends at +193.5 ps of setup and +26.7 ps of hold at SS,
++582.6 and +6.1 ps at FF, with no slew or capacitance violation in either mode. The stage itself
+stopped at its last step, the report of the moved pin's paths in shift mode, where no path reaches
+``D`` (since fixed).
+
+The copy of release 1.2
+-----------------------
+
+On the copy the same change took 41 nets and 2 neighbours, and its spares stood up to 109.5 um from
+their pins. Setup at SS went from +8.0 to -50.9 ps on the key-load data path: the ``NAND2x1`` that
+takes ``kl_busy``'s QN loaded that register with 27.8 fF (clock to output 186.8 ps). Sign-off
+(``--only frozen,timing``) passed frozen and failed slack with the same -50.871 ps and slew on 13
+pins of the long new nets. The stage's hash check was seen failing on the copy: with the hashes of
+release 1.2 in ``eco/base_hashes.txt`` it stopped before any change::
+
+   route differ c92ed03fc75383a0 4476bc6b7a473bb1
+   stage_hashes: first difference at route
+   idle: the base is not the released one, so the change would not fit its masks
+
+Not run on the change: the bench, gate simulation, the decks, power and the drop.

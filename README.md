@@ -21,7 +21,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | --- | --- | --- | --- | --- |
 | 1.2 | d78c884 | the block, signed off | `git checkout d78c884`, then `make signoff` from an empty `build/` | r23, SIGNOFF PASS |
 | 1.3 | this commit (stage inputs of c4bbae4) | spare-cell groups in the base, for later metal-only changes | `make signoff` from an empty `build/` | r24, SIGNOFF PASS |
-| 1.4 | not released | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | not yet buildable; the change is specified and its RTL, testbench and model stand in `eco/idle.patch` | none |
+| 1.4 | not released | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | `make idle-eco` after the base's `make final`; `make signoff-idle` | not run whole; parts on run r24's base below |
 
 ## Release 1.3
 
@@ -44,8 +44,14 @@ Release 1.4 (STATUS.IDLE) is specified in *idetx interface*, section IDLE, and *
 integrity engine*, section Drain status. Its RTL, testbench, model and unit-bench changes are
 `eco/idle.patch`, which is applied to a copy, since the frozen RTL stays as it is. On that copy the
 sign-off command's design, bench (16 of 16), coverage (100% of lines, 99.7% of branches) and mutant
-(29 of 30, 18 of 20) checks passed in a configuration of its own, before layout. The metal-only ECO
-that maps the change onto spare cells, and its sign-off, are not done.
+(29 of 30, 18 of 20) checks passed in a configuration of its own, before layout. `make idle-eco`
+checks that the rebuilt base matches the committed stage hashes of run r24 (`eco/base_hashes.txt`),
+connects 16 spare gates and moves one existing pin (the D input of `reg_rdata[2]`), and routes only
+the 44 changed nets and 2 neighbours with every other wire held. On run r24's base it gave setup
++11.9 ps at SS and hold +5.5 ps at FF, and `signoff run signoff/idetx-idle.toml --only
+frozen,timing,equiv,rtl` passed frozen (11 of 11, judged), equiv, rtl, slack, electrical and corners
+(run record [runs/23](runs/23-idle-eco.rst)). The whole sign-off of the change, the project's own
+checks and `make gate-sim` on its netlist were not run, so release 1.4 is not signed off.
 
 ## Targets and measured results
 
@@ -95,7 +101,9 @@ Closed since release 1.2 (run r23):
 
 Open:
 
-* Release 1.4: the metal-only ECO stage, its sign-off configuration and its runs.
+* Release 1.4: the whole sign-off of the change (`make signoff-idle`), the own checks and
+  `make gate-sim` with the IDLE tests on the changed netlist, and `make signoff` building both
+  releases from an empty `build/` in one command.
 * Mutant 95 (the release queue holding two MACs) is neither reached in simulation nor proved
   unreachable: directed runs, a whole-core search and a proof on the transmit buffer alone with
   stated input rules were tried (tb/README.rst, section Mutants).
@@ -113,12 +121,15 @@ committed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, unit benches, the four-state Icarus run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-test, unit benches, the four-state Icarus run, `signoff run --only lock,design,bench,coverage,mutants`, release 1.4's patched testbench through `--only lock,design,bench`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` and the project's own checks (`check-floorplan`, `own-checks`, `check-views`, `gate-sim`) |
 | `make handoff` | the hand-off views of the final database under `build/flow/handoff/` and their checks; `make views` copies the abstract and the timing models into `views/` |
 | `make synth` ... `make final` | the flow, one database a stage under `build/flow/` (synth, floorplan, place, scan, clock, groute, route, eco, final); each stage reruns only when the content of its inputs changes |
 | `make ir-estimate` | the flow's static IR estimate of the grid on the placed database |
 | `make check-spares-faults` | the spare-cell check on six faults planted in copies of the final database |
+| `make eco-src`, `make eco-synth` | release 1.4's sources: `eco/idle.patch` applied to a copy under `build/eco/src`, and that copy synthesized |
+| `make idle-eco` | release 1.4's metal-only change on the base's final database, under `build/flow/idle/` |
+| `make signoff-idle` | sign-off of release 1.4 (`signoff/idetx-idle.toml`) |
 
 `THREADS` (8) pins the stages up to global route, `ROUTE_THREADS` (14) detailed routing and
 `ECO_THREADS` (14) the ECO. At these counts two builds of one commit gave equal databases at every
