@@ -95,7 +95,7 @@ into reg_rdata[2], FF  ..       +75.1 hold
 With case analysis in shift mode the change ends at +193.5 ps of setup and +26.7 ps of hold at SS,
 +582.6 and +6.1 ps at FF, with no slew or capacitance violation in either mode. The stage itself
 stopped at its last step, the report of the moved pin's paths in shift mode, where no path reaches
-``D`` (since fixed).
+``D``. The script was changed since, and the stage was not run again whole before this record.
 
 The copy of release 1.2
 -----------------------
@@ -112,3 +112,22 @@ release 1.2 in ``eco/base_hashes.txt`` it stopped before any change::
    idle: the base is not the released one, so the change would not fit its masks
 
 Not run on the change: the bench, gate simulation, the decks, power and the drop.
+
+Sign-off of the change, in part
+--------------------------------
+
+``signoff run signoff/idetx-idle.toml --only frozen,timing,equiv,rtl -j 4`` on release 1.3's base with
+the change::
+
+   PASS  equiv        6 of 6 items passed, 253 s
+   PASS  frozen       11 of 11 items passed, 268 s
+   PASS  slack        42 of 42 items passed, 452 s
+   PASS  rtl          6 of 6 items passed, 546 s
+   PASS  clocks       16 of 16 items passed, 1891 s
+   figures: period_ns=1 setup_slack_ns=0.011943 hold_slack_ns=0.005513 ...
+   SIGNOFF PARTIAL idetx-idle (not signed off): 11 passed; not run: lock, design, bench, ...
+
+``frozen`` was judged against the base's final database with ports, pins, pin order, outline, clock
+tree, placement and base layers kept, and M8, M9, V7 and V8 held. The bench, gate simulation, the
+decks, power, the drop and the project's own checks were not run on the change in this record, so
+release 1.4 is not signed off.

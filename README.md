@@ -48,9 +48,10 @@ sign-off command's design, bench (16 of 16), coverage (100% of lines, 99.7% of b
 checks that the rebuilt base matches the committed stage hashes of run r24 (`eco/base_hashes.txt`),
 connects 16 spare gates and moves one existing pin (the D input of `reg_rdata[2]`), and routes only
 the 44 changed nets and 2 neighbours with every other wire held. On run r24's base it gave setup
-+11.9 ps at SS and hold +5.5 ps at FF, and `signoff run signoff/idetx-idle.toml --only
-frozen,timing,equiv,rtl` passed frozen (11 of 11, judged), equiv, rtl, slack, electrical and corners
-(run record [runs/23](runs/23-idle-eco.rst)). The whole sign-off of the change, the project's own
++11.9 ps at SS and hold +5.5 ps, and `signoff run signoff/idetx-idle.toml --only
+frozen,timing,equiv,rtl` passed all 11 checks that it ran: frozen (11 of 11 items, judged), equiv,
+rtl, slack (setup +11.9 ps, hold +5.5 ps), electrical, corners, parasitics, clocks, constrained,
+exceptions and sdc (run record [runs/23](runs/23-idle-eco.rst)). The whole sign-off of the change, the project's own
 checks and `make gate-sim` on its netlist were not run, so release 1.4 is not signed off.
 
 ## Targets and measured results
