@@ -668,8 +668,10 @@ Setup margin on an SRAM path
 
 Release 1.4
    STATUS.IDLE is specified, and its RTL, testbench and model change is ``eco/idle.patch``, which
-   passed sign-off's design, bench, coverage and mutant checks on a patched copy. The metal-only ECO on
-   run r24's database and its sign-off are not done.
+   passed sign-off's design, bench, coverage and mutant checks on a patched copy. The metal-only ECO
+   stage ran on run r24's database (16 spare gates, one moved pin, 46 nets routed again), and a partial
+   sign-off of it passed the 11 checks it ran, ``frozen`` among them (run record *STATUS.IDLE as a
+   metal-only change*). Its whole sign-off, own checks and gate-level bench are not run.
 
 Mutant 95
    Mutant 95 acts only when the transmit buffer's release queue holds two MACs. No bench run, no
