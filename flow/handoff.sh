@@ -1,9 +1,13 @@
 #!/usr/bin/env bash
 # Hand-off views of idetx
-# Usage: flow/handoff.sh   (HANDOFF_JOBS sessions at once, 3 by default)
+# Usage: flow/handoff.sh   (HANDOFF_JOBS sessions at once, 3 by default; HANDOFF_STAGE names the
+#        stage whose database and GDS are handed off, final by default, and HANDOFF_OUT the folder
+#        of the views, build/flow/handoff by default)
 set -euo pipefail
 
-dir=build/flow/handoff
+stage=${HANDOFF_STAGE:-final}
+dir=${HANDOFF_OUT:-build/flow/handoff}
+export HANDOFF_STAGE=$stage HANDOFF_OUT=$dir
 logs=$dir/logs
 parallel=${HANDOFF_JOBS:-3}
 corners=(SS TT FF)

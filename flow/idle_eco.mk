@@ -6,7 +6,7 @@ ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/idle.patch
 
-.PHONY: eco-src eco-synth idle-eco signoff-idle
+.PHONY: eco-src eco-synth idle-eco handoff-views-idle check-views-idle views-idle own-checks-idle gate-sim-idle signoff-idle signoff-release-1.4
 
 # patched copy of the sources
 $(ECO_SRC)/.patched: $(ECO_PATCH) $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(shell find tests -type f) \
@@ -35,6 +35,44 @@ IDLE_INPUTS := $(FLOW_DIR)/final/$(DESIGN).odb eco/base_hashes.txt eco/idle_chan
 idle-eco: final
 	@THREADS=$(IDLE_THREADS) flow/stage.sh idle $(FLOW_DIR)/idle/$(DESIGN).gds "$(IDLE_INPUTS)" flow/idle_eco.sh
 
+# hand-off views of the changed layout, under build/flow/handoff_idle
+IDLE_HANDOFF_DIR := $(FLOW_DIR)/handoff_idle
+IDLE_HANDOFF_INPUTS := $(FLOW_DIR)/idle/$(DESIGN).odb $(FLOW_DIR)/idle/$(DESIGN).gds flow/settings.tcl flow/setup.tcl \
+  flow/repair.tcl flow/handoff.sh flow/handoff.tcl flow/timing_model.tcl \
+  constraints/integration_func.sdc constraints/integration_shift.sdc
+handoff-views-idle: idle-eco
+	@HANDOFF_STAGE=idle HANDOFF_OUT=$(IDLE_HANDOFF_DIR) flow/stage.sh handoff_idle $(IDLE_HANDOFF_DIR)/$(DESIGN).lef \
+	  "$(IDLE_HANDOFF_INPUTS)" flow/handoff.sh
+
+# pin edges of the abstract and port arcs of the timing models
+check-views-idle: handoff-views-idle
+	python3 scripts/check_views.py pins --lef $(IDLE_HANDOFF_DIR)/$(DESIGN).lef --netlist $(IDLE_HANDOFF_DIR)/$(DESIGN).v \
+	  --interface doc/interface.rst
+	python3 scripts/check_views.py arcs --netlist $(IDLE_HANDOFF_DIR)/$(DESIGN).v --models $(IDLE_HANDOFF_DIR) \
+	  --constraints $(IDLE_HANDOFF_DIR)/check
+
+# copies under views/idle, which sign-off compares with the built ones
+views-idle: check-views-idle
+	mkdir -p views/idle
+	cp $(IDLE_HANDOFF_DIR)/$(DESIGN).lef $(IDLE_HANDOFF_DIR)/$(DESIGN)_*_*.lib views/idle/
+
+# own checks on the changed layout; the spare check judges the spares left free
+own-checks-idle: idle-eco eco-src
+	OWN_DB=$(FLOW_DIR)/idle/$(DESIGN).odb OWN_NETLIST=$(FLOW_DIR)/idle/$(DESIGN).v OWN_DESIGN=eco/design.json \
+	  OWN_OUT=build/own/idle SPARE_MODE=eco bash scripts/own_checks.sh
+
+# the patched testbench on the changed netlist with the kit's cell models
+gate-sim-idle: idle-eco eco-src
+	GATE_SIM_DESIGN=eco/design.json GATE_SIM_OUT=build/own/gate_sim_idle bash scripts/gate_sim.sh $(FLOW_DIR)/idle/$(DESIGN).v
+
 # sign-off of the change
-signoff-idle: idle-eco eco-synth
+signoff-idle: handoff-views-idle eco-synth
 	signoff run signoff/$(DESIGN)-idle.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+# release 1.4: the change's sign-off, then the project's checks on it
+# The checks run even when sign-off fails, and either failure fails the target.
+signoff-release-1.4: handoff-views-idle eco-synth
+	@status=0; \
+	signoff run signoff/$(DESIGN)-idle.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --keep-going check-views-idle own-checks-idle gate-sim-idle || status=1; \
+	exit $$status

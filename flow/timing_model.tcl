@@ -4,8 +4,10 @@ source flow/settings.tcl
 set_thread_count 1
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set handoff_dir $build_dir/handoff
-set source_db $build_dir/final/$design.odb
+# HANDOFF_STAGE names the stage handed off (final by default), HANDOFF_OUT the views' folder
+set source_stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "final"}]
+set handoff_dir [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "$build_dir/handoff"}]
+set source_db $build_dir/$source_stage/$design.odb
 set model $handoff_dir/${design}_${mode}_$corner.lib
 
 # load one corner only

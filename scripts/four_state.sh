@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Four-state reset simulation
 # Usage: scripts/four_state.sh [plusargs for the stimulus, e.g. +reset_ns=40 +cycles=3000]
+#        FOUR_STATE_DESIGN names the design file whose RTL runs (default design.json),
+#        FOUR_STATE_OUT the build folder
 set -uo pipefail
 cd "$(dirname "$0")/.."
 title=four_state
-out=build/own/four_state
+out=${FOUR_STATE_OUT:-build/own/four_state}
 mkdir -p "$out"
 
 fail() {
@@ -19,8 +21,10 @@ command -v vvp > /dev/null || fail "input: vvp not found"
 command -v python3 > /dev/null || fail "input: python3 not found"
 kit_cells=${FLOW_HOME:-/FLOW_HOME-not-set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 bench=tests/cases/four_state_tb.sv
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "input: design.json cannot be read"
+design_file=${FOUR_STATE_DESIGN:-design.json}
+export design_file
+rtl=$(python3 -c 'import json, os; print(" ".join(json.load(open(os.environ["design_file"]))["files"]))') \
+  || fail "input: $design_file cannot be read"
 for file in $rtl sim/fakeram_256x128.v sim/fakeram_256x64.v "$kit_cells" "$bench"; do
   [[ -f $file ]] || fail "input: $file is missing"
 done

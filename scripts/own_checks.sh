@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Own checks on the final layout
-# Usage: scripts/own_checks.sh   (OWN_DB, OWN_NETLIST, OWN_GRT_REPORT and the SPEF variables of
-#        check_clock.tcl choose other inputs)
+# Usage: scripts/own_checks.sh   (OWN_DB, OWN_NETLIST, OWN_GRT_REPORT, OWN_DESIGN (design file of the
+#        four-state run) and the SPEF variables of check_clock.tcl choose other inputs, OWN_OUT the
+#        folder of the logs, SPARE_MODE=eco judges a database whose spares an ECO has taken)
 set -uo pipefail
 cd "$(dirname "$0")/.."
-logs=build/own/checks
+out=${OWN_OUT:-build/own}
+logs=$out/checks
 mkdir -p "$logs"
 
 database=${OWN_DB:-build/flow/final/idetx.odb}
@@ -37,8 +39,9 @@ run overflow env -u CHECK_DB CHECK_GRT_REPORT="$grt_report" "${openroad_command[
 run utilization env CHECK_DB="$database" "${openroad_command[@]}" scripts/check_utilization.tcl
 run clock env CHECK_DB="$database" "${openroad_command[@]}" scripts/check_clock.tcl
 run spares env CHECK_DB="$database" "${openroad_command[@]}" scripts/check_spares.tcl
-run four_state scripts/four_state.sh
-run scan_shift env SCAN_NETLIST="$netlist" scripts/scan_shift.sh
+run four_state env FOUR_STATE_DESIGN="${OWN_DESIGN:-design.json}" FOUR_STATE_OUT="$out/four_state" \
+  scripts/four_state.sh
+run scan_shift env SCAN_NETLIST="$netlist" SCAN_OUT="$out/scan_shift" scripts/scan_shift.sh
 
 # summary
 echo "== summary"

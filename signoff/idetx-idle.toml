@@ -19,20 +19,33 @@ start = "build/flow/idle/base.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["M8", "M9", "V7", "V8"]
 
-# Targets of the change, as for the base
-[[goal]]
-figure = "bench_output_beats_per_kcycle"
-min = 1000
+# The change's goals are the base's, from the included limits file.
 
-[[goal]]
-figure = "bench_mac_latency_cycles"
-max = 11
+# Hand-off views of the change, committed under views/idle by make views-idle
+[[rebuilt]]
+committed = "views/idle/idetx.lef"
+built = "build/flow/handoff_idle/idetx.lef"
 
-[[goal]]
-figure = "bench_passthrough_latency_cycles"
-min = 2
-max = 2
+[[rebuilt]]
+committed = "views/idle/idetx_func_SS.lib"
+built = "build/flow/handoff_idle/idetx_func_SS.lib"
 
-[[goal]]
-figure = "die_area_um2"
-max = 44430
+[[rebuilt]]
+committed = "views/idle/idetx_func_TT.lib"
+built = "build/flow/handoff_idle/idetx_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/idle/idetx_func_FF.lib"
+built = "build/flow/handoff_idle/idetx_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/idle/idetx_shift_SS.lib"
+built = "build/flow/handoff_idle/idetx_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/idle/idetx_shift_TT.lib"
+built = "build/flow/handoff_idle/idetx_shift_TT.lib"
+
+[[rebuilt]]
+committed = "views/idle/idetx_shift_FF.lib"
+built = "build/flow/handoff_idle/idetx_shift_FF.lib"
