@@ -56,10 +56,15 @@ views-idle: check-views-idle
 	mkdir -p views/idle
 	cp $(IDLE_HANDOFF_DIR)/$(DESIGN).lef $(IDLE_HANDOFF_DIR)/$(DESIGN)_*_*.lib views/idle/
 
-# own checks on the changed layout; the spare check judges the spares left free
+# own checks on the changed layout; the spare check judges the spares left free, and takes the
+# spares that the stage used from its report (gate NAME (kind): SPARE, ...)
 own-checks-idle: idle-eco eco-src
+	mkdir -p build/own/idle
+	sed -n 's/^gate \([^ ]*\) (\([a-z0-9]*\)): \(spare_[^,]*\),.*/\3 \1 \2/p' $(FLOW_DIR)/idle/change.rpt \
+	  > build/own/idle/spares_used.txt
+	@test -s build/own/idle/spares_used.txt || { echo "FAIL input: no spare named in $(FLOW_DIR)/idle/change.rpt"; exit 1; }
 	OWN_DB=$(FLOW_DIR)/idle/$(DESIGN).odb OWN_NETLIST=$(FLOW_DIR)/idle/$(DESIGN).v OWN_DESIGN=eco/design.json \
-	  OWN_OUT=build/own/idle SPARE_MODE=eco bash scripts/own_checks.sh
+	  OWN_OUT=build/own/idle SPARE_MODE=eco SPARE_USE_LIST=build/own/idle/spares_used.txt bash scripts/own_checks.sh
 
 # the patched testbench on the changed netlist with the kit's cell models
 gate-sim-idle: idle-eco eco-src
