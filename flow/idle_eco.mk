@@ -27,10 +27,10 @@ $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_SRC)/.patched
 eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
 
 # spare connections on the base's final database, under build/flow/idle
-IDLE_THREADS ?= 4
+IDLE_THREADS ?= 12
 IDLE_INPUTS := $(FLOW_DIR)/final/$(DESIGN).odb eco/base_hashes.txt eco/idle_change.tcl flow/settings.tcl \
-  flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/spare_eco.tcl flow/spare_route.tcl \
-  flow/idle_eco.tcl flow/idle_timing.tcl flow/idle_eco.sh flow/stream_gds.py scripts/stage_hashes.sh \
+  flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/spare_eco.tcl \
+  flow/idle_eco.tcl flow/idle_timing.tcl flow/idle_eco.sh flow/spare_drc.tcl flow/stream_gds.py scripts/stage_hashes.sh \
   constraints/func.sdc constraints/shift.sdc
 idle-eco: final
 	@THREADS=$(IDLE_THREADS) flow/stage.sh idle $(FLOW_DIR)/idle/$(DESIGN).gds "$(IDLE_INPUTS)" flow/idle_eco.sh

@@ -12,6 +12,9 @@ file mkdir $stage_dir
 file copy -force $build_dir/final/$design.odb $stage_dir/base.odb
 load_design $stage_dir/base.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_thread_count $threads
+set_parasitics
 
 # read the change
 source eco/idle_change.tcl
@@ -20,94 +23,125 @@ puts "idle: [llength $eco_gates] spare gates, [llength $eco_moves] moved pins"
 # record cells and wires before
 set places_before [cell_places]
 set prints_before [wire_fingerprints]
+set lengths_before [wire_layer_lengths [$block getNets]]
 
-# connect the spares
+# connect the spares between the two steps of an incremental global route
+global_route -start_incremental
 set changed [apply_change $stage_dir/change.rpt]
 set changed_names [lsort [lmap net $changed {$net getName}]]
 if {[cell_places] ne $places_before} {
   error "idle: the change added, moved, resized or swapped a cell"
 }
-set lengths_before [wire_layer_lengths $changed]
 puts "idle: [llength $changed_names] nets changed their pins"
 
-# take off the changed nets' wires and write the patched design
+# the region of the rule check: the changed nets' pins and base wires, widened by 10 um
+set check_box [nets_box $changed [expr {10 * $dbu}]]
+
+# take off the changed nets' wires and route them
+# The router sees every rule against every other wire here, and may move a
+# neighbour's wire on M1 to M7 where the new wires need its tracks. Earlier
+# routes in a scratch session with the other wires held as special nets left
+# corner and end-of-line spacing violations against them, which that router
+# does not judge (run record "STATUS.IDLE as a metal-only change", section
+# "Held wires and the rule check").
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-write_def $stage_dir/patched.def
+global_route -end_incremental
+set start [clock seconds]
+file delete $stage_dir/drc.rpt
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+set left [expr {[file exists $stage_dir/drc.rpt] ? [llength [violations $stage_dir/drc.rpt]] : 0}]
+puts "idle: detailed route [expr {[clock seconds] - $start}] s, $left violations left"
+if {$left} {
+  error "idle: the detailed route left violations, listed in $stage_dir/drc.rpt"
+}
 
-# route the changed nets around every other wire in a session of their own
-# A detailed route in this session routed every net again and moved the wires
-# of 33 other nets, a clock net among them (run record "STATUS.IDLE as a
-# metal-only change", section "Detailed routing in the session of the
-# change"), so the held wires are special nets there. A neighbour that a
-# changed net shorts is routed again with the change, for at most three
-# attempts.
-set ::env(ECO_DEF) $stage_dir/patched.def
-set ::env(ECO_NETS) $stage_dir/route_nets.txt
-set ::env(ECO_OUT) $stage_dir/routed.def
-set ::env(ECO_NEIGHBOURS) $stage_dir/route_neighbours.txt
-set neighbours {}
-for {set attempt 0} {$attempt < 3} {incr attempt} {
-  set handle [open $stage_dir/route_nets.txt w]
-  puts $handle [join [concat $changed_names $neighbours] \n]
-  close $handle
-  set ::env(ECO_DRC) $stage_dir/drc_$attempt.rpt
-  exec openroad -exit -no_init -threads $threads flow/spare_route.tcl > $stage_dir/route_$attempt.log 2>@1
-  foreach line [split [exec grep -E {^eco:|DRT-0199} $stage_dir/route_$attempt.log] \n] {
-    puts "idle: attempt $attempt, $line"
-  }
-  set handle [open $stage_dir/route_neighbours.txt r]
-  set more [split [string trim [read $handle]] \n]
-  close $handle
-  if {![llength $more]} break
-  set neighbours [lsort -unique [concat $neighbours $more]]
+# the router's rule check of the base and the change in the region, each in a
+# session of its own; the change may add no violation
+proc rule_check {database report} {
+  global check_box threads
+  set ::env(ECO_DB) $database
+  set ::env(ECO_BOX) $check_box
+  set ::env(ECO_DRC) $report
+  set log [file rootname $report].log
+  exec openroad -exit -no_init -threads $threads flow/spare_drc.tcl > $log 2>@1
+  puts "idle: [exec grep -E {^eco:} $log]"
+  return [violations $report]
 }
-if {[file size $::env(ECO_DRC)] > 0} {
-  error "idle: the detailed route left violations, listed in $::env(ECO_DRC)"
-}
-foreach name $neighbours {
-  set lengths_before [add_lengths $lengths_before [wire_layer_lengths [list [$block findNet $name]]]]
-}
-set rerouted [lsort [concat $changed_names $neighbours]]
-splice_routes $stage_dir/routed.def $rerouted
 
-# check that every other wire is unchanged
+# nets whose wires the route changed
 set prints_after [wire_fingerprints]
-set moved 0
-dict for {name data} $prints_before {
-  if {$name in $rerouted} continue
-  if {![dict exists $prints_after $name] || [dict get $prints_after $name] ne $data} {
-    puts "idle: wire of $name changed"
-    incr moved
+set rerouted {}
+dict for {name data} $prints_after {
+  if {![dict exists $prints_before $name] || [dict get $prints_before $name] ne $data} {
+    lappend rerouted $name
   }
 }
-if {$moved} {
-  error "idle: $moved nets outside the change have other wires"
+dict for {name data} $prints_before {
+  if {![dict exists $prints_after $name] && $name ni $rerouted} {
+    lappend rerouted $name
+  }
+}
+set rerouted [lsort $rerouted]
+set neighbours {}
+set clock_neighbours {}
+foreach name $rerouted {
+  if {$name in $changed_names} continue
+  lappend neighbours $name
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match clknet* $name]} {
+    lappend clock_neighbours $name
+  }
+}
+puts "idle: [llength $neighbours] other nets routed again, [llength $clock_neighbours] of them clock nets: $clock_neighbours"
+
+# grow the region over every rerouted wire, then check
+lassign [nets_box [lmap name $rerouted {$block findNet $name}] [expr {10 * $dbu}]] x1 y1 x2 y2
+lassign $check_box c1 d1 c2 d2
+set check_box [list [expr {min($x1, $c1)}] [expr {min($y1, $d1)}] [expr {max($x2, $c2)}] [expr {max($y2, $d2)}]]
+puts "idle: rule check region [lmap value $check_box {expr {$value / double($dbu)}}] um"
+write_db $stage_dir/check.odb
+set base_keys [dict create]
+foreach violation [rule_check $stage_dir/base.odb $stage_dir/check_base.rpt] {
+  dict set base_keys $violation 1
+}
+set added {}
+foreach violation [rule_check $stage_dir/check.odb $stage_dir/check_change.rpt] {
+  if {![dict exists $base_keys $violation]} {
+    lappend added $violation
+    puts "idle: new violation: $violation"
+  }
+}
+file delete $stage_dir/check.odb
+puts "idle: [dict size $base_keys] violations of the base in the region, [llength $added] added by the change"
+if {[llength $added]} {
+  error "idle: the change adds [llength $added] violations, listed in $stage_dir/check_change.rpt"
 }
 
-# report the rerouted nets and their wire per layer
-set lengths_after [wire_layer_lengths [lmap name $rerouted {$block findNet $name}]]
+# report the rerouted nets and the change of wire per layer over all nets
+set lengths_after [wire_layer_lengths [$block getNets]]
 set report [open $stage_dir/wires.rpt w]
 puts $report "nets with changed pins: [llength $changed_names]"
 puts $report [join $changed_names \n]
-puts $report "\nneighbours routed again: [llength $neighbours]"
+puts $report "\nother nets routed again: [llength $neighbours]"
 puts $report [join $neighbours \n]
-puts $report [format "\n%-8s %10s %10s %10s" layer before after change]
+puts $report [format "\n%-8s %12s %12s %10s" layer before after change]
 foreach layer [lsort -dictionary [dict keys [add_lengths $lengths_before $lengths_after]]] {
   set before [expr {[dict exists $lengths_before $layer] ? [dict get $lengths_before $layer] : 0}]
   set after [expr {[dict exists $lengths_after $layer] ? [dict get $lengths_after $layer] : 0}]
-  puts $report [format "%-8s %10.3f %10.3f %+10.3f" $layer $before $after [expr {$after - $before}]]
-  if {$after > 0 && ![regexp {^(M[1-7]|VIA(12|23|34|45|56|67))$} $layer]} {
-    error "idle: the change routes on $layer, outside M1 to M7"
+  set change [expr {$after - $before}]
+  puts $report [format "%-8s %12.3f %12.3f %+10.3f" $layer $before $after $change]
+  if {abs($change) > 1e-6 && ![regexp {^(M[1-7]|VIA(12|23|34|45|56|67))$} $layer]} {
+    error "idle: the change alters wiring on $layer, outside M1 to M7"
   }
 }
 close $report
-puts "idle: [llength $changed_names] nets with changed pins and [llength $neighbours] neighbours routed again,\
-  no other wire changed; lengths per layer in $stage_dir/wires.rpt"
+puts "idle: [llength $changed_names] nets with changed pins and [llength $neighbours] other nets routed again;\
+  lengths per layer in $stage_dir/wires.rpt"
 
 # write the views before extraction, which drops the router's patches
 write_def $stage_dir/$design.def

@@ -365,179 +365,74 @@ proc add_lengths {first second} {
   return $first
 }
 
-# make every net but the given ones special, its wire turned into special wires
-# The detailed router neither routes nor moves a special net, so the held nets
-# keep every shape while the others are routed around them.
-proc hold_nets {routed_names} {
-  set block [ord::get_db_block]
+# violations of a detailed router's report, each as {type layer box sources}
+# The box and sources make a violation's key: the same violation in two
+# reports of one region reads the same.
+proc violations {report_file} {
+  set found {}
+  set handle [open $report_file r]
+  set type ""
+  set sources {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> text]} {
+      set sources [lsort [regexp -all -inline {\S+} $text]]
+    } elseif {[regexp {^\s*bbox = (.+) on Layer (\S+)} $line -> box layer]} {
+      if {$type eq ""} {
+        error "eco: a box without a violation type in $report_file: $line"
+      }
+      lappend found [list $type $layer [string trim $box] $sources]
+      set type ""
+    } elseif {[string trim $line] ne ""} {
+      error "eco: unread line in $report_file: $line"
+    }
+  }
+  close $handle
+  if {$type ne ""} {
+    error "eco: violation $type without a box in $report_file"
+  }
+  return $found
+}
+
+# box around the pins and wires of the given nets, widened by margin (database units)
+proc nets_box {nets margin} {
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
-  set held 0
-  set boxes 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getName] in $routed_names} continue
+  set x1 ""
+  foreach net $nets {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      set bbox [$iterm getBBox]
+      lappend boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set swire [odb::dbSWire_create $net ROUTED]
       set paths [odb::dbWirePathItr]
       $paths begin $wire
       while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $path_shape]} {
           set shape [$path_shape cget -shape]
-          if {[$shape isVia]} {
-            lassign [$shape getViaXY] x y
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-              set via [$shape getVia]
-            }
-            odb::dbSBox_create $swire $via $x $y NONE
-          } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-          }
-          incr boxes
-        }
-      }
-      odb::dbWire_destroy $wire
-    }
-    $net setSpecial
-    incr held
-  }
-  puts "eco: $held nets held as special nets with $boxes shapes"
-}
-
-# nets named in a detailed router's violation report
-proc violation_nets {report_file} {
-  set names {}
-  set handle [open $report_file r]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          lappend names $name
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
       }
     }
-  }
-  close $handle
-  return [lsort -unique $names]
-}
-
-# rebuild the wires of the given nets from the routing statements of a DEF
-# The wires are encoded as the DEF reader encodes them, so every other net of
-# the database keeps its wire unchanged.
-proc splice_routes {def_file net_names} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set wanted [dict create]
-  foreach name $net_names {
-    dict set wanted $name 1
-  }
-  set handle [open $def_file r]
-  set in_nets 0
-  set current ""
-  set text ""
-  set routes [dict create]
-  set scale 1.0
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
-      set scale [expr {[$block getDbUnitsPerMicron] / double($def_units)}]
-    } elseif {[string match "NETS *" $line]} {
-      set in_nets 1
-    } elseif {[string match "END NETS*" $line]} {
-      break
-    } elseif {$in_nets && [regexp {^\s*- (\S+)} $line -> name]} {
-      set current ""
-      if {[dict exists $wanted $name]} {
-        set current $name
-        set text ""
-      }
-    }
-    if {$current ne ""} {
-      append text " $line"
-      if {[string match "*;" [string trimright $line]]} {
-        dict set routes $current $text
-        set current ""
+    foreach box $boxes {
+      lassign $box a b c d
+      if {$x1 eq ""} {
+        lassign $box x1 y1 x2 y2
+      } else {
+        set x1 [expr {min($x1, $a)}]
+        set y1 [expr {min($y1, $b)}]
+        set x2 [expr {max($x2, $c)}]
+        set y2 [expr {max($y2, $d)}]
       }
     }
   }
-  close $handle
-
-  set spliced 0
-  foreach name $net_names {
-    if {![dict exists $routes $name]} {
-      error "eco: net $name is missing from $def_file"
-    }
-    set text [dict get $routes $name]
-    set start [string first "+ ROUTED" $text]
-    if {$start < 0} {
-      puts "eco: net $name has no route in $def_file"
-      continue
-    }
-    set tokens [regexp -all -inline {\S+} [string range $text [expr {$start + 2}] end]]
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    set wire [odb::dbWire_create $net]
-    set encoder [odb::new_dbWireEncoder]
-    $encoder begin $wire
-    set x 0
-    set y 0
-    set count [llength $tokens]
-    for {set i 0} {$i < $count} {incr i} {
-      set token [lindex $tokens $i]
-      switch -- $token {
-        ROUTED - NEW {
-          set layer [$tech findLayer [lindex $tokens [incr i]]]
-          if {$layer eq "NULL"} {
-            error "eco: net $name names no layer at [lindex $tokens $i]"
-          }
-          $encoder newPath $layer ROUTED
-        }
-        ( {
-          set values {}
-          while {[set token [lindex $tokens [incr i]]] ne ")"} {
-            lappend values $token
-          }
-          lassign $values point_x point_y extension
-          if {$point_x ne "*"} {
-            set x [expr {round($point_x * $scale)}]
-          }
-          if {$point_y ne "*"} {
-            set y [expr {round($point_y * $scale)}]
-          }
-          if {$extension eq ""} {
-            $encoder addPoint $x $y
-          } else {
-            $encoder addPoint $x $y [expr {round($extension * $scale)}]
-          }
-        }
-        RECT {
-          set corners [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
-          incr i 6
-          $encoder addRect {*}[lmap value $corners {expr {round($value * $scale)}}]
-        }
-        ; - + {
-          break
-        }
-        default {
-          set via [$tech findVia $token]
-          if {$via ne "NULL"} {
-            $encoder addTechVia $via
-          } else {
-            set via [$block findVia $token]
-            if {$via eq "NULL"} {
-              error "eco: net $name, unread routing token $token"
-            }
-            $encoder addVia $via
-          }
-        }
-      }
-    }
-    $encoder end
-    odb::delete_dbWireEncoder $encoder
-    incr spliced
+  if {$x1 eq ""} {
+    error "eco: no pin or wire to box"
   }
-  puts "eco: $spliced routed nets spliced from $def_file"
+  set die [[ord::get_db_block] getDieArea]
+  return [list [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], $y1 - $margin)}] \
+    [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}]]
 }

@@ -131,3 +131,29 @@ the change::
 tree, placement and base layers kept, and M8, M9, V7 and V8 held. The bench, gate simulation, the
 decks, power, the drop and the project's own checks were not run on the change in this record, so
 release 1.4 is not signed off.
+
+Held wires and the rule check
+-----------------------------
+
+The stage ran again whole on the base of release 1.3 at commit d51bff6 (run 23c, 4 threads, 24
+minutes), with the same DEF and netlist byte for byte as the run above. The whole sign-off of the
+change, ``make signoff-idle SIGNOFF_CORES=10 SIGNOFF_ARGS=--record``, then failed two checks of 32::
+
+   FAIL  drc          3 of 4 items passed, 1740 s
+   FAIL  routing      5 of 12 items passed, 1913 s
+   SIGNOFF FAIL idetx-idle (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, levels, faults, record
+
+``routing`` named 23 violations: corner spacing on M2 (4), M3 (9) and M4 (2), end-of-line keep-out on
+M2 and M3 (3 each) and end-of-line spacing on M2 and M3 (1 each); ``drc`` found the M3 ones as 5
+markers of M3.S.6 (corner-to-corner spacing, 20 nm). Each lies between a rerouted net and a held
+neighbour, for example ``_006664_`` and ``idle_drained`` at (202.31, 123.83) um on M3. The session of
+the change had reported no violation: its router does not judge corner and end-of-line spacing between
+a routed net and a special one. The router's own check of the database (``drt::check_drc``, now
+``flow/spare_drc.tcl``) in a box around the change found the same 23 there.
+
+Routing the held neighbours that the check named in the next attempt did not converge: the first
+attempt added 19 violations to the base's 124 in the box, the second (60 nets) added 21 others, three
+of them against clock nets. The stage was stopped there, and the session of held wires was given up.
+Every other check of run 23c passed, the bench (16 of 16), gate simulation (24 of 24), LVS, power,
+IR drop and frozen (11 of 11) among them; ``make gate-sim-idle`` (24 of 24) and
+``make own-checks-idle`` (8 of 8) passed on its netlist and database.

@@ -123,14 +123,17 @@ committed.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: model self-test, unit benches, the four-state Icarus run, `signoff run --only lock,design,bench,coverage,mutants`, release 1.4's patched testbench through `--only lock,design,bench`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
-| `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` and the project's own checks (`check-floorplan`, `own-checks`, `check-views`, `gate-sim`) |
+| `make signoff` | both releases: `make signoff-release-1.3`, then `make signoff-release-1.4`; either failure fails it |
+| `make signoff-release-1.3` | every stage to GDS, the hand-off views, the whole `signoff run signoff/idetx.toml` and the project's own checks (`check-floorplan`, `own-checks`, `check-views`, `gate-sim`) |
+| `make signoff-release-1.4` | the base through `make final`, the change (`make idle-eco`), its hand-off views, the whole `signoff run signoff/idetx-idle.toml` and the project's checks on the changed layout (`check-views-idle`, `own-checks-idle`, `gate-sim-idle`) |
 | `make handoff` | the hand-off views of the final database under `build/flow/handoff/` and their checks; `make views` copies the abstract and the timing models into `views/` |
 | `make synth` ... `make final` | the flow, one database a stage under `build/flow/` (synth, floorplan, place, scan, clock, groute, route, eco, final); each stage reruns only when the content of its inputs changes |
 | `make ir-estimate` | the flow's static IR estimate of the grid on the placed database |
 | `make check-spares-faults` | the spare-cell check on six faults planted in copies of the final database |
 | `make eco-src`, `make eco-synth` | release 1.4's sources: `eco/idle.patch` applied to a copy under `build/eco/src`, and that copy synthesized |
 | `make idle-eco` | release 1.4's metal-only change on the base's final database, under `build/flow/idle/` |
-| `make signoff-idle` | sign-off of release 1.4 (`signoff/idetx-idle.toml`) |
+| `make handoff-views-idle`, `make views-idle` | release 1.4's hand-off views under `build/flow/handoff_idle/`; `make views-idle` checks them and copies the abstract and the timing models into `views/idle/` |
+| `make signoff-idle` | sign-off of release 1.4 alone (`signoff/idetx-idle.toml`) |
 
 `THREADS` (8) pins the stages up to global route, `ROUTE_THREADS` (14) detailed routing and
 `ECO_THREADS` (14) the ECO. At these counts two builds of one commit gave equal databases at every
