@@ -69,7 +69,7 @@ proc rule_check {database report} {
   set ::env(ECO_DRC) $report
   set log [file rootname $report].log
   exec openroad -exit -no_init -threads $threads flow/spare_drc.tcl > $log 2>@1
-  puts "idle: [exec grep -E {^eco:} $log]"
+  puts "idle: [lindex [split [exec grep -E {^eco:} $log] \n] end]"
   return [violations $report]
 }
 
