@@ -431,6 +431,24 @@ do not change the abstract. A metal-only release of the block keeps its pins, ou
 and changes only wiring on M1 to M7 inside the block, so you take its new GDS, netlist and timing
 models without touching the floorplan.
 
+Release 1.4
+===========
+
+Release 1.4 adds STATUS.IDLE (*idetx interface*, section IDLE) as a metal-only change on the masks of
+release 1.3: 16 spare gates take the new logic, one existing pin (the D input of ``reg_rdata[2]``)
+moves to a spare's output, and no cell is added, moved or resized. Ports, pins, outline, abstract,
+clock tree, placement and the base layers are those of release 1.3; the top cell's wiring differs on
+M2 to M6 and the vias V1 to V5 only, so M1, M7, V6 and the layers above keep their masks. Besides the
+44 nets whose pins changed, the router moved 11 nearby nets, two clock leaf nets among them.
+
+Take the release 1.4 views from ``views/idle/`` (abstract and timing models, built by ``make
+views-idle``) and the rest from ``build/flow/handoff_idle/``, which ``make handoff-views-idle`` writes
+from the changed database. The abstract is equal to release 1.3's. The timing models differ from
+release 1.3's by at most 0.2 ps in any value (about 1,960 lines of each model), since the two
+rerouted clock leaf nets move the clock insertion delay that every arc counts from; load them in place
+of release 1.3's. The budgets, the constraints and the
+power feed are unchanged.
+
 Views
 =====
 

@@ -1,10 +1,13 @@
-STATUS.IDLE as a metal-only change: held wires, on a copy of release 1.2 and on release 1.3
-=============================================================================================
+STATUS.IDLE as a metal-only change: held wires, then routing in the database
+============================================================================
 
 ``make idle-eco`` connects spare cells of the release 1.3 base to the logic that
-``eco/idle_change.tcl`` describes and routes only the nets whose pins changed. It was developed on a copy
+``eco/idle_change.tcl`` describes and routes the nets whose pins changed. It was developed on a copy
 of release 1.2's final database (run r23) with six spare groups added by a scratch script, before the
-base of release 1.3 was built, and then run on that base. Every run used 4 threads.
+base of release 1.3 was built, and then run on that base. Up to run 23c the stage routed the change in
+a scratch session with every other wire held; sign-off found spacing violations against the held wires
+(section Held wires and the rule check), and from run 23d it routes in the database (section Routing
+in the database). Runs up to 23c used 4 threads, run 23d 12.
 
 The copy's groups hold the mix of the base (two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, an
 ``AOI21x1``, an ``OAI21x1``, an ``AO22x1``, an ``XOR2x1``, a ``BUFx2``, a ``BUFx4``, an ``SDFHx1`` on a
@@ -157,3 +160,65 @@ of them against clock nets. The stage was stopped there, and the session of held
 Every other check of run 23c passed, the bench (16 of 16), gate simulation (24 of 24), LVS, power,
 IR drop and frozen (11 of 11) among them; ``make gate-sim-idle`` (24 of 24) and
 ``make own-checks-idle`` (8 of 8) passed on its netlist and database.
+
+Routing in the database
+-----------------------
+
+``flow/idle_eco.tcl`` now routes the change in the database itself, as the stock incremental round
+does: ``global_route -start_incremental``, the connections of ``eco/idle_change.tcl``,
+``odb::dbWire_destroy`` on each changed net, ``global_route -end_incremental`` and ``detailed_route``,
+where the router sees every rule against every wire and may move a neighbour. The stage then compares
+every net's wire data with the base, runs the router's rule check (``flow/spare_drc.tcl``, a session
+of its own) on the base and on the change in a box over every rerouted wire widened by 10 um, and
+stops if the change adds a violation. Run 23d, at the stage inputs of commit 1ea0fb2 on run r24's
+base, 12 threads (``IDLE_THREADS``), 34 minutes::
+
+   idle: 16 spare gates, 1 moved pins
+   idle: 44 nets changed their pins
+   [INFO DRT-0199]   Number of violations = 146.      (iteration 0)
+   [INFO DRT-0199]   Number of violations = 0.        (iteration 5)
+   idle: detailed route 1354 s, 0 violations left
+   idle: 11 other nets routed again, 2 of them clock nets: clknet_1_0__leaf_u_tag_queue.output_clk_clone3 clknet_1_1__leaf_u_lane_even.stage2_clk_clone6
+   idle: 126 violations of the base in the region, 0 added by the change
+
+The spares and connections are those of run 23c, and the netlist is equal byte for byte. The other
+nets that the router moved are two clock leaf nets, a clock-gate enable
+(``u_cipher.u_beat_gate.enable``), a scan-enable branch and seven data nets. The 126 violations of
+the base are the router checker's own; sign-off's routing and DRC checks passed that base (run r24).
+The first attempt of this stage ran out of memory after its route, with a sign-off of the base running
+beside it (19 GB for the stage's session alone), and was run again.
+
+Wire of the whole block, in um (vias as counts), from ``build/flow/idle/wires.rpt``:
+
+=====  ==========  ==========  ======
+layer  before      after       change
+=====  ==========  ==========  ======
+M2     132,741.0   132,847.8   +106.8
+M3     243,752.3   243,897.9   +145.6
+M4     200,623.5   200,862.2   +238.6
+M5     56,585.2    56,669.4    +84.2
+M6     89,720.4    89,777.8    +57.4
+M7     1,301.1     1,301.1     0
+vias   825,784     826,202     +418
+=====  ==========  ==========  ======
+
+``runs/gds_layer_diff.py`` on the two GDS files: the top cell's shapes differ on M2 to M6 only (363,
+408, 147, 28 and 4 polygons), the 628,678 placed cells are equal in name and place, and 758 vias were
+added and 340 removed on V1 to V5. The change thus needs new masks for M2 to M6 and V1 to V5; M1, M7,
+V6 and the layers above are those of release 1.3.
+
+Timing in the flow's way (``report_corners`` on the stage's extraction):
+
+=====================  =======  ======
+ps                     base     change
+=====================  =======  ======
+setup WNS, SS          +12.0    +12.0
+hold WNS, SS           +17.6    +17.6
+setup WNS, FF          +253.4   +253.3
+hold WNS, FF           +5.5     +5.4
+into reg_rdata[2], SS  ..       +306.3 setup
+into reg_rdata[2], FF  ..       +60.0 hold
+=====================  =======  ======
+
+Shift mode: setup +193.6 ps and hold +26.7 ps at SS, +582.6 and +6.1 ps at FF, no slew or
+capacitance violation in either mode.
