@@ -6,7 +6,8 @@ idetx, the transmit integrity engine of the host port, is hardened as one flat l
 with seven SRAM macros, 119 spare-cell groups and about 76,500 placed cells on a die of 257.094 x
 172.800 um. Its final layout (release 1.3) was judged by the whole sign-off run r24, made by ``make
 signoff`` on a build from an empty ``build/``, whose figures open this report. Run r24 ends SIGNOFF
-PASS. The SRAM macros come with
+PASS. Release 1.4 adds STATUS.IDLE to that layout as a metal-only change, signed off by run 23e
+(`Release 1.4 (run 23e)`_). The SRAM macros come with
 typical-only views, so every timing path through a macro, the macro power and the IR drop are estimates,
 and they are marked as such where they appear.
 
@@ -310,6 +311,71 @@ nearest to its lattice position (commit 0741c05). Bump centers in die coordinate
    * - no unknown control output after reset (own check)
      - none
      - none
+
+Release 1.4 (run 23e)
+=====================
+
+Release 1.4 adds STATUS.IDLE to the layout of release 1.3 as a metal-only change (run record
+*STATUS.IDLE as a metal-only change: held wires, then routing in the database*). ``make idle-eco``
+checked that the rebuilt base equals run r24's at all nine stages, connected 16 spare gates (8 NAND2,
+5 NOR2, an OAI21, 2 AO22) and moved the D input of ``reg_rdata[2]`` to a spare's output (run 23d).
+It routed the 44 changed nets in the database: the router moved 11 other nets, two clock leaf nets,
+a clock-gate enable and a scan-enable branch among them, and its rule check in a box over every
+rerouted wire found the base's 126 violations of its own and none added. Wire grew by 632 um over
+M2 to M6 and by 418 vias; M1, M7 and the layers above are unchanged.
+
+.. list-table:: Release 1.4 against release 1.3 (sign-off runs 23e and r24)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - r24 (1.3)
+     - 23e (1.4)
+   * - verdict
+     - PASS, 29 passed
+     - PASS, 30 passed (``frozen`` judged: 11 of 11 items)
+   * - setup, func, SS / TT / FF
+     - +12.0 / +255.6 / +310.7 ps
+     - +12.0 / +255.6 / +309.2 ps
+   * - hold, SS / TT / FF
+     - +17.6 / +12.2 / +4.8 ps
+     - +17.6 / +12.1 / +3.3 ps
+   * - setup, shift, SS
+     - +193.7 ps
+     - +193.6 ps
+   * - port-register skew, SS / TT / FF
+     - 35.1 / 24.4 / 21.8 ps
+     - 35.1 / 24.5 / 21.8 ps
+   * - clock slew at TT; data slew
+     - 47.3 ps; 288.8 ps
+     - 47.3 ps; 288.9 ps
+   * - IR drop, VDD / VSS
+     - 2.43% / 2.10%
+     - 2.43% / 2.10%
+   * - power
+     - 73.7 mW
+     - 73.7 mW
+   * - wire length (sign-off)
+     - 724,872 um
+     - 725,505 um
+   * - DRC, LVS, router violations
+     - 0, pass, 0
+     - 0, pass, 0
+   * - own checks; gate-level bench
+     - 8 of 8; 24 of 24
+     - 8 of 8; 24 of 24 (``make own-checks-idle``, ``make gate-sim-idle``)
+
+Hold at FF lost 1.5 ps on the input path from ``tl_data[150]`` to ``s1_data[150]``, which the change
+did not touch: the input budgets count from a register clock pin near the mean clock arrival, and the
+mean moved by 0.02 ps, enough for sign-off to take another register, 1.5 ps earlier at FF, as the
+reference. The new path into ``reg_rdata[2]`` has +306.3 ps of setup at SS and +60.0 ps of hold at
+FF in the flow's timing.
+
+The first whole sign-off of the change (run 23c) failed ``routing`` and ``drc``: 23 corner and
+end-of-line spacing violations between rerouted nets and neighbours that a scratch routing session
+had held as special wires, which that session's router does not judge. Routing the named neighbours
+again did not converge, so the stage now routes in the database and checks the result with the
+router's rule check against the base.
 
 How closure got there
 =====================
@@ -657,7 +723,7 @@ fails.
 Open items
 ==========
 
-The pending list is empty after run r24. Setup, hold and data slew keep the margins that the closure
+The pending list is empty after runs r24 and 23e. Setup, hold and data slew keep the margins that the closure
 work aimed at (8 ps, 4 ps and 10 ps): +12.0 ps, +4.8 ps and 31.2 ps in run r24. Hold at FF (+4.8 ps,
 on the input path from ``tl_data[150]`` to ``s1_data[150]``) has less to spare than in run r23 (+6.3
 ps). Three items stay open outside sign-off's verdict.
@@ -666,12 +732,10 @@ Setup margin on an SRAM path
    The worst setup path of run r24 at SS (+12.0 ps) ends at a data input of ``u_txb0``, whose timing
    view is typical only with a 10% derate, so the figure is an estimate.
 
-Release 1.4
-   STATUS.IDLE is specified, and its RTL, testbench and model change is ``eco/idle.patch``, which
-   passed sign-off's design, bench, coverage and mutant checks on a patched copy. The metal-only ECO
-   stage ran on run r24's database (16 spare gates, one moved pin, 46 nets routed again), and a partial
-   sign-off of it passed the 11 checks it ran, ``frozen`` among them (run record *STATUS.IDLE as a
-   metal-only change*). Its whole sign-off, own checks and gate-level bench are not run.
+Hold margin of release 1.4
+   Run 23e has +3.3 ps of hold at FF, 0.7 ps under the 4 ps margin that closure aimed at (sign-off's
+   limit is 0), from the reference register of the input budgets (see `Release 1.4 (run 23e)`_). A
+   spare buffer in the path from ``tl_data[150]`` would restore it; that was not done.
 
 Mutant 95
    Mutant 95 acts only when the transmit buffer's release queue holds two MACs. No bench run, no

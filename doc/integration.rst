@@ -532,9 +532,11 @@ them failing on a planted fault:
 Known limits
 ============
 
-The block is signed off: whole sign-off run r24 ends PASS, and the project's pending list is empty.
-Setup and hold are met in both modes at SS, TT and FF (setup +12.0 ps at SS, hold +4.8 ps at FF);
-leave the margin of your own flat timing on top. In the functional mode the scan ports carry
+The block is signed off: whole sign-off runs r24 (release 1.3) and 23e (release 1.4) end PASS, and
+the project's pending list is empty.
+Setup and hold are met in both modes at SS, TT and FF (setup +12.0 ps at SS, hold +4.8 ps at FF in
+release 1.3; +12.0 ps and +3.3 ps in release 1.4, run 23e); leave the margin of your own flat timing on
+top. In the functional mode the scan ports carry
 budgets, although ``scan_en`` at 0 keeps every flip-flop off its scan input, so your timer times
 them like the other ports.
 

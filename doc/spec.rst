@@ -974,4 +974,6 @@ Release 1.3 (run r24, run record *Spare cells in the base*) keeps this RTL and a
 groups of `Spare cells`_ in the flow. Run r24 ends SIGNOFF PASS.
 
 Release 1.4 adds STATUS.IDLE as a metal-only change, so the RTL above stays frozen and the change's RTL
-is kept as a patch (see `Drain status`_).
+is kept as a patch (see `Drain status`_). Sign-off run 23e (run record *STATUS.IDLE as a metal-only
+change: held wires, then routing in the database*) ends SIGNOFF PASS on the changed layout of release
+1.3, with 16 spare gates connected and no cell added or moved.

@@ -222,3 +222,38 @@ into reg_rdata[2], FF  ..       +60.0 hold
 
 Shift mode: setup +193.6 ps and hold +26.7 ps at SS, +582.6 and +6.1 ps at FF, no slew or
 capacitance violation in either mode.
+
+Sign-off of release 1.4
+-----------------------
+
+Run 23e: ``make signoff-idle SIGNOFF_CORES=10 SIGNOFF_ARGS=--record`` at commit 1ea0fb2 on run 23d's
+layout, with ``make gate-sim-idle`` and ``make own-checks-idle`` beside it::
+
+   PASS  frozen       11 of 11 items passed, 495 s
+   PASS  slack        42 of 42 items passed, 583 s
+   PASS  gatesim      24 of 24 items passed, 692 s
+   PASS  lvs          7 of 7 items passed, 738 s
+   PASS  ir           2 of 2 items passed, 1312 s
+   PASS  routing      6 of 6 items passed, 1570 s
+   PASS  drc          3 of 3 items passed, 1662 s
+   PASS  clocks       16 of 16 items passed, 2241 s
+   figures: ... power_mw=73.738 period_ns=1 setup_slack_ns=0.011965 hold_slack_ns=0.003346 ...
+   SIGNOFF PASS idetx-idle: 30 passed; not applicable: antenna, levels, faults, record
+
+   gate_sim: 24 passed, 0 failed                                  (make gate-sim-idle)
+   own checks: PASS (8)                                           (make own-checks-idle)
+   check_spares: spares taken by the ECO: 16 (nand 8 nor 5 oai 1 mux 2)
+
+``frozen`` counted 0 cells added, removed, resized or moved and 54 nets rerouted. The bench, coverage
+(100% of lines, 99.7% of branches) and mutants (29 of 30, 18 of 20; survivors 23, 95 and 101) ran on
+the patched RTL; ``equiv`` and ``rtl`` proved the changed netlist equal to the patched synthesis and
+RTL. The own checks' spare check ran in its ECO mode with the spares that ``change.rpt`` names; with
+one of them left out of that list it failed on that spare's ties and output, as it should.
+
+Hold at FF is +3.3 ps, against +4.8 ps in run r24, on the same input path from ``tl_data[150]`` to
+``s1_data[150]``, whose cells and wires the change did not touch (data arrival 306.0 ps against
+307.4). Input budgets count from the clock pin of a register near the mean clock arrival. The two
+rerouted clock leaf nets moved the mean at FF by 0.02 ps (267.28 to 267.30 ps), and sign-off's
+reference moved from ``u_ll_tx.g_slot[1].word[10]`` (249.7 ps at FF) to ``product_even[132]`` (248.2
+ps), which takes 1.5 ps from every input hold check at FF. The margin of 4 ps that closure aimed at
+is thus missed by 0.7 ps; sign-off's limit is 0.

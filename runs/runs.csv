@@ -52,3 +52,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 22f-signoff-r24,2026-12-27,bee6134,final,12.0,0.0,4.8,0,76512,21472,50.4,0
 23a-idle-eco-copy,2026-12-27,uncommitted,idle,-50.9,-5364.9,6.3,,74899,,,0
 23b-idle-eco-r24,2026-12-27,uncommitted,idle,11.9,0.0,5.5,,76512,,,0
+23c-idle-eco-r24,2026-12-27,d51bff6,idle,11.9,0.0,5.5,,76512,,,0
+23c-signoff-idle,2026-12-27,d51bff6,final,11.9,0.0,5.5,0,76512,21472,50.4,5
+23d-idle-eco-r24,2026-12-27,1ea0fb2,idle,12.0,0.0,5.4,,76512,,,0
+23e-signoff-idle,2026-12-28,1ea0fb2,final,12.0,0.0,3.3,0,76512,21472,50.4,0

@@ -20,12 +20,37 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | release | commit | what it adds | how to build it | sign-off |
 | --- | --- | --- | --- | --- |
 | 1.2 | d78c884 | the block, signed off | `git checkout d78c884`, then `make signoff` from an empty `build/` | r23, SIGNOFF PASS |
-| 1.3 | this commit (stage inputs of c4bbae4) | spare-cell groups in the base, for later metal-only changes | `make signoff` from an empty `build/` | r24, SIGNOFF PASS |
-| 1.4 | not released | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | `make idle-eco` after the base's `make final`; `make signoff-idle` | not run whole; parts on run r24's base below |
+| 1.3 | 0283dee (stage inputs of c4bbae4) | spare-cell groups in the base, for later metal-only changes | `make signoff-release-1.3` from an empty `build/` (this commit's base stages are those of c4bbae4) | r24, SIGNOFF PASS |
+| 1.4 | this commit (change stage inputs of 1ea0fb2) | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | `make signoff-release-1.4` from an empty `build/`; `make signoff` builds and signs off 1.3 and 1.4 | 23e on r24's base, SIGNOFF PASS |
+
+## Release 1.4
+
+This commit is release 1.4 of idetx, and it is signed off. It adds STATUS.IDLE (*idetx interface*,
+section IDLE; *idetx transmit integrity engine*, section Drain status) to release 1.3 as a metal-only
+change: its RTL, testbench, model and unit-bench changes are `eco/idle.patch`, applied to a copy under
+`build/eco/src`, since the frozen RTL stays as it is. `make idle-eco` checks that the rebuilt base
+equals run r24's stage by stage (`eco/base_hashes.txt`), connects 16 spare gates (8 NAND2, 5 NOR2,
+an OAI21 and 2 AO22) and moves one existing pin (the D input of `reg_rdata[2]`), then routes the 44
+changed nets in the database; the router moved 11 other nets, two clock leaf nets among them, and its
+rule check finds no violation that the base does not have. No cell is added, moved or resized; the
+wiring differs on M2 to M6 and V1 to V5 only.
+
+Run 23e: `make signoff-idle SIGNOFF_CORES=10 SIGNOFF_ARGS=--record` on the change of run 23d (stage
+inputs of commit 1ea0fb2, on run r24's base) ends **SIGNOFF PASS**: 30 checks pass, `frozen` among
+them (11 of 11 items: ports, pins, pin order, outline, clock tree, placement and base layers kept, M8,
+M9, V7 and V8 untouched), and `antenna`, `levels`, `faults` and `record` have nothing to judge (the run
+wrote its rows of `runs/signoff.csv`). `make own-checks-idle` (8 of 8) and `make gate-sim-idle` (24 of
+24, the IDLE tests among them) pass on the same database and netlist. The committed views of the
+change are under `views/idle/`. The run record is [runs/23](runs/23-idle-eco.rst).
+
+The first whole sign-off of the change (run 23c) failed `routing` and `drc` with 23 corner and
+end-of-line spacing violations between the rerouted nets and held neighbours, from an earlier method
+that routed the change in a scratch session with every other wire held; the stage now routes in the
+database, and run 23e passed both.
 
 ## Release 1.3
 
-This commit is release 1.3 of idetx, and it is signed off. It adds 119 groups of spare cells to the
+Release 1.3 (commit 0283dee) is signed off. It adds 119 groups of spare cells to the
 base (*idetx transmit integrity engine*, section Spare cells): 13 LVT cells and a tie cell each,
 1.57% of the cell area, with every logic cell within 38.7 um of a spare of each kind. The RTL is
 release 1.2's. The figures come from the whole sign-off run r24: `make handoff-views` from an empty
@@ -39,20 +64,6 @@ checks, the spare-cell check among them, and `make gate-sim` pass in the same `m
 Run r24b, a second build of c4bbae4 side by side with r24 from an empty folder, gave equal databases
 at every stage and equal views byte for byte, so release 1.4 can start from a base that rebuilds
 exactly.
-
-Release 1.4 (STATUS.IDLE) is specified in *idetx interface*, section IDLE, and *idetx transmit
-integrity engine*, section Drain status. Its RTL, testbench, model and unit-bench changes are
-`eco/idle.patch`, which is applied to a copy, since the frozen RTL stays as it is. On that copy the
-sign-off command's design, bench (16 of 16), coverage (100% of lines, 99.7% of branches) and mutant
-(29 of 30, 18 of 20) checks passed in a configuration of its own, before layout. `make idle-eco`
-checks that the rebuilt base matches the committed stage hashes of run r24 (`eco/base_hashes.txt`),
-connects 16 spare gates and moves one existing pin (the D input of `reg_rdata[2]`), and routes only
-the 44 changed nets and 2 neighbours with every other wire held. On run r24's base it gave setup
-+11.9 ps at SS and hold +5.5 ps, and `signoff run signoff/idetx-idle.toml --only
-frozen,timing,equiv,rtl` passed all 11 checks that it ran: frozen (11 of 11 items, judged), equiv,
-rtl, slack (setup +11.9 ps, hold +5.5 ps), electrical, corners, parasitics, clocks, constrained,
-exceptions and sdc (run record [runs/23](runs/23-idle-eco.rst)). The whole sign-off of the change, the project's own
-checks and `make gate-sim` on its netlist were not run, so release 1.4 is not signed off.
 
 ## Targets and measured results
 
@@ -91,9 +102,43 @@ checks ran on the same database in the same `make signoff`.
 | gate-level bench with the kit's cell models | passes | passes, 24 of 24 runs | r24 netlist, `make gate-sim` |
 | builds of one commit from empty folders | equal | equal at every stage, views equal byte for byte | r24, r24b; `scripts/stage_hashes.sh` |
 
+### Release 1.4 (run 23e)
+
+Sign-off run 23e judged the change of run 23d (stage inputs of commit 1ea0fb2 on run r24's base);
+the project's own checks and `make gate-sim-idle` ran on the same database and netlist. Targets that
+the change cannot move (die area, cell count, utilization, SLVT share, hold cells, global-route
+overflow, chains) read as in run r24 and are not repeated.
+
+| target (specification) | limit | measured | run |
+| --- | --- | --- | --- |
+| output beats per 1000 cycles; MAC latency sustained and one-beat; pass-through | 1000; at most 11; exactly 2 | 1000; 7 and 10; 2 | 23e |
+| testbench (patched), coverage | every run passes; 90% lines and branches | 16 of 16 items; 100% lines, 99.7% branches | 23e |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% (survivors 23, 95, 101) | 23e |
+| bench on the synthesized and the final netlist (gatesim) | passes | 24 of 24 items | 23e |
+| final netlist equal to the patched RTL | proved | equiv and rtl pass | 23e |
+| frozen: ports, pins, pin order, outline, clock tree, placement, base layers; M8, M9, V7, V8 | no change | 11 of 11 items unchanged; 0 cells added, removed, resized or moved | 23e |
+| setup, func, SS / TT / FF (margin 8 ps at SS) | 0 or more | +12.0 / +255.6 / +309.2 ps | 23e |
+| hold, func and shift, SS / TT / FF (margin 4 ps) | 0 or more | +17.6 / +12.1 / **+3.3** ps (under the margin, see Open) | 23e |
+| setup, shift mode, SS | 0 or more | +193.6 ps | 23e |
+| port-register skew from the mean | 50 ps | 35.1 ps at SS, 24.5 at TT, 21.8 at FF | 23e |
+| clock slew at TT; data slew (margin 10 ps) | at most 60 ps; at most 320 ps | 47.3 ps; 288.9 ps at SS | 23e |
+| static IR drop at SS | at most 3% per rail | 2.43% VDD, 2.10% VSS | 23e |
+| power, sustained workload | reported | 73.7 mW (macros an estimate) | 23e |
+| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 23e |
+| committed views (`views/idle/`) equal to the rebuilt ones | within 1% | 7 of 7, equal | 23e |
+| spare cells left free: ties, open outputs, distance | every unused spare tied and unloaded | 16 taken, the rest tied and unloaded | 23d database, `make own-checks-idle` |
+| own checks on the changed layout | pass | 8 of 8 | 23d database, `make own-checks-idle` |
+| gate-level bench with the kit's cell models, IDLE tests included | passes | 24 of 24 runs | 23d netlist, `make gate-sim-idle` |
+
 ## Closed and open
 
-Closed since release 1.2 (run r23):
+Closed since release 1.3 (run r24):
+
+* **Release 1.4**: STATUS.IDLE as a metal-only change, signed off (run 23e), with the project's own
+  checks and the gate-level bench on the changed layout; `make signoff` now builds and signs off both
+  releases, and `make signoff-release-1.3` and `make signoff-release-1.4` each one.
+
+Closed in release 1.3 (run r24):
 
 * **Spare cells**: the base holds 119 spare groups, measured by `scripts/check_spares.tcl` in the
   project's own checks (which `scripts/check_spares_faults.sh` shows failing on six planted faults),
@@ -102,16 +147,21 @@ Closed since release 1.2 (run r23):
 
 Open:
 
-* Release 1.4: the whole sign-off of the change (`make signoff-idle`), the own checks and
-  `make gate-sim` with the IDLE tests on the changed netlist, and `make signoff` building both
-  releases from an empty `build/` in one command.
+* Hold at FF in release 1.4 is +3.3 ps, under the 4 ps margin that closure aimed at (sign-off's
+  limit is 0), on the input path from `tl_data[150]` to `s1_data[150]`, whose cells and wires the
+  change did not touch. The input budgets count from a register clock pin near the mean clock arrival;
+  the two rerouted clock leaf nets moved the mean by 0.02 ps, and sign-off then took a register whose
+  clock arrives 1.5 ps earlier at FF as the reference (run record runs/23, section Sign-off of release
+  1.4). Release 1.3 had +4.8 ps on the same path. A spare buffer in the path would add delay without a
+  new cell; it was not done.
+* `make signoff` in one command from an empty `build/` was not run whole: release 1.4's part ran from
+  a base rebuilt from empty (run r25, see below), and release 1.3's sign-off of that base was stopped
+  (run r24 signed it off on equal stage hashes).
 * Mutant 95 (the release queue holding two MACs) is neither reached in simulation nor proved
   unreachable: directed runs, a whole-core search and a proof on the transmit buffer alone with
   stated input rules were tried (tb/README.rst, section Mutants).
 * The worst setup path at SS (+12.0 ps) ends at a data input of an SRAM macro, whose timing view is
   typical only, so that figure is an estimate.
-* Hold at FF is +4.8 ps (target 4 ps), on the input path from `tl_data[150]` to `s1_data[150]`,
-  against +6.3 ps in release 1.2.
 
 ## Building
 
