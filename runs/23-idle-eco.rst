@@ -257,3 +257,16 @@ rerouted clock leaf nets moved the mean at FF by 0.02 ps (267.28 to 267.30 ps), 
 reference moved from ``u_ll_tx.g_slot[1].word[10]`` (249.7 ps at FF) to ``product_even[132]`` (248.2
 ps), which takes 1.5 ps from every input hold check at FF. The margin of 4 ps that closure aimed at
 is thus missed by 0.7 ps; sign-off's limit is 0.
+
+A build from an empty folder
+----------------------------
+
+Run r25 rebuilt the base from an empty ``build/`` on a second checkout (``make handoff-views`` at
+commit d51bff6, 8 threads to global route and 14 for detailed routing and the ECO, beside other
+runs): ``scripts/stage_hashes.sh`` found all nine stages equal to ``eco/base_hashes.txt`` (run r24),
+and the seven committed views of release 1.3 equal to the rebuilt ones byte for byte. Its sign-off of
+release 1.3 was stopped ten minutes in, after the first attempt of run 23d beside it had run out of
+memory.
+``make signoff-release-1.4 IDLE_THREADS=12 SIGNOFF_CORES=10`` at commit 0e5a2ee then ran the change on
+that base in 33 minutes; its DEF, netlist, ``change.rpt``, ``wires.rpt`` and rule-check report are
+equal to run 23d's byte for byte, and ``scripts/stage_hashes.sh`` finds the idle stage equal.

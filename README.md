@@ -154,9 +154,12 @@ Open:
   clock arrives 1.5 ps earlier at FF as the reference (run record runs/23, section Sign-off of release
   1.4). Release 1.3 had +4.8 ps on the same path. A spare buffer in the path would add delay without a
   new cell; it was not done.
-* `make signoff` in one command from an empty `build/` was not run whole: release 1.4's part ran from
-  a base rebuilt from empty (run r25, see below), and release 1.3's sign-off of that base was stopped
-  (run r24 signed it off on equal stage hashes).
+* `make signoff` in one command from an empty `build/` was not run whole. Run r25 rebuilt the base
+  from an empty `build/` (`make handoff-views` at d51bff6): all nine stages equal run r24's hashes
+  and the seven committed views equal byte for byte. Its sign-off of release 1.3 was stopped for
+  memory (run r24 signed off equal stages), and `make signoff-release-1.4 IDLE_THREADS=12` at 0e5a2ee
+  on it gave a change equal to run 23d's byte for byte (DEF, netlist, reports; `scripts/stage_hashes.sh`
+  on the idle stage); that run's sign-off was still running when this was written.
 * Mutant 95 (the release queue holding two MACs) is neither reached in simulation nor proved
   unreachable: directed runs, a whole-core search and a proof on the transmit buffer alone with
   stated input rules were tried (tb/README.rst, section Mutants).
