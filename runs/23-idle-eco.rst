@@ -270,3 +270,11 @@ memory.
 ``make signoff-release-1.4 IDLE_THREADS=12 SIGNOFF_CORES=10`` at commit 0e5a2ee then ran the change on
 that base in 33 minutes; its DEF, netlist, ``change.rpt``, ``wires.rpt`` and rule-check report are
 equal to run 23d's byte for byte, and ``scripts/stage_hashes.sh`` finds the idle stage equal.
+That run's sign-off of the change ends as run 23e's, with ``record`` now judged against 23e's rows::
+
+   PASS  frozen       11 of 11 items passed, 456 s
+   PASS  drc          3 of 3 items passed, 1562 s
+   PASS  routing      6 of 6 items passed, 1631 s
+   PASS  record       23 of 23 items passed, 0 s
+   figures: ... power_mw=73.738 period_ns=1 setup_slack_ns=0.011965 hold_slack_ns=0.003346 ...
+   SIGNOFF PASS idetx-idle: 31 passed; not applicable: antenna, levels, faults

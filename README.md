@@ -21,7 +21,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | --- | --- | --- | --- | --- |
 | 1.2 | d78c884 | the block, signed off | `git checkout d78c884`, then `make signoff` from an empty `build/` | r23, SIGNOFF PASS |
 | 1.3 | 0283dee (stage inputs of c4bbae4) | spare-cell groups in the base, for later metal-only changes | `make signoff-release-1.3` from an empty `build/` (this commit's base stages are those of c4bbae4) | r24, SIGNOFF PASS |
-| 1.4 | this commit (change stage inputs of 1ea0fb2) | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | `make signoff-release-1.4` from an empty `build/`; `make signoff` builds and signs off 1.3 and 1.4 | 23e on r24's base, SIGNOFF PASS |
+| 1.4 | this commit (change stage inputs of 1ea0fb2) | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | `make signoff-release-1.4` from an empty `build/`; `make signoff` builds and signs off 1.3 and 1.4 | 23e on r24's base, SIGNOFF PASS; again r25 on a base rebuilt from empty, SIGNOFF PASS |
 
 ## Release 1.4
 
@@ -159,7 +159,8 @@ Open:
   and the seven committed views equal byte for byte. Its sign-off of release 1.3 was stopped for
   memory (run r24 signed off equal stages), and `make signoff-release-1.4 IDLE_THREADS=12` at 0e5a2ee
   on it gave a change equal to run 23d's byte for byte (DEF, netlist, reports; `scripts/stage_hashes.sh`
-  on the idle stage); that run's sign-off was still running when this was written.
+  on the idle stage), and its sign-off ends SIGNOFF PASS (31 passed, `record` within 2% of run 23e's
+  figures, equal slacks).
 * Mutant 95 (the release queue holding two MACs) is neither reached in simulation nor proved
   unreachable: directed runs, a whole-core search and a proof on the transmit buffer alone with
   stated input rules were tried (tb/README.rst, section Mutants).
