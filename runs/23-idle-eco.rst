@@ -278,3 +278,7 @@ That run's sign-off of the change ends as run 23e's, with ``record`` now judged 
    PASS  record       23 of 23 items passed, 0 s
    figures: ... power_mw=73.738 period_ns=1 setup_slack_ns=0.011965 hold_slack_ns=0.003346 ...
    SIGNOFF PASS idetx-idle: 31 passed; not applicable: antenna, levels, faults
+
+In the same ``make``, ``check-views-idle`` and ``own-checks-idle`` (8 of 8) passed; ``gate-sim-idle``
+had passed 22 of its 24 runs, the two ``test=rate`` runs still going (991 s each in run 23e), when this
+record was written.

@@ -160,7 +160,9 @@ Open:
   memory (run r24 signed off equal stages), and `make signoff-release-1.4 IDLE_THREADS=12` at 0e5a2ee
   on it gave a change equal to run 23d's byte for byte (DEF, netlist, reports; `scripts/stage_hashes.sh`
   on the idle stage), and its sign-off ends SIGNOFF PASS (31 passed, `record` within 2% of run 23e's
-  figures, equal slacks).
+  figures, equal slacks); in the same `make`, `check-views-idle` and `own-checks-idle` (8 of 8) passed,
+  and `gate-sim-idle` had passed 22 of its 24 runs, with the two `test=rate` runs still going, when this
+  was written.
 * Mutant 95 (the release queue holding two MACs) is neither reached in simulation nor proved
   unreachable: directed runs, a whole-core search and a proof on the transmit buffer alone with
   stated input rules were tried (tb/README.rst, section Mutants).
