@@ -29,9 +29,9 @@ ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.tcl f
   constraints/func.sdc
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/final.tcl flow/stream_gds.py
 
-.PHONY: bench-idle ir-estimate own-checks gate-sim synth floorplan place scan clock groute route eco final handoff-views handoff \
+.PHONY: ir-estimate own-checks gate-sim synth floorplan place scan clock groute route eco final handoff-views handoff \
   check-views check-views-faults check-spares-faults views images check-floorplan early test bench ci signoff \
-  signoff-release-1.3
+
 
 synth:
 	@flow/stage.sh synth $(FLOW_DIR)/synth/$(DESIGN).v "$(SYNTH_INPUTS)" yosys -c flow/synth.tcl
@@ -142,29 +142,18 @@ SIGNOFF_ARGS ?=
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-# the patched copy's testbench of release 1.4 through sign-off
-bench-idle: eco-src
-	signoff run signoff/$(DESIGN)-idle.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/idle-bench
-
 # the test command of the project
-ci: test bench bench-idle place check-floorplan early
+ci: test bench place check-floorplan early
 
 # the project's own checks that sign-off does not cover, each a make target
 SIGNOFF_CHECKS := check-floorplan own-checks check-views gate-sim
 
-# release 1.3: every stage to GDS and the hand-off views, sign-off, then the project's checks
+# every stage to GDS and the hand-off views, sign-off, then the project's checks
 # The checks run even when sign-off fails, and either failure fails the target.
-signoff-release-1.3: handoff-views
+signoff: handoff-views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --keep-going $(SIGNOFF_CHECKS) || status=1; \
-	exit $$status
-
-# both releases: the base (1.3), then its metal-only change (1.4, flow/idle_eco.mk)
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-release-1.3 || status=1; \
-	$(MAKE) --no-print-directory signoff-release-1.4 || status=1; \
 	exit $$status
 
 # SLVT share, hold buffers, overflow, utilization, clock, four-state and scan shift on the final layout
@@ -179,4 +168,3 @@ gate-sim: final
 	bash scripts/gate_cone.sh || status=1; \
 	bash scripts/gate_sim.sh $(GATE_NETLIST) || status=1; \
 	exit $$status
-include flow/idle_eco.mk

@@ -10,6 +10,11 @@ MAC_BYTES = 4 * MAC_DWORDS
 MAX_PAYLOAD_DWORDS = 128
 REDUCTION = 0xE1 << 120
 
+# STATUS fields
+STATUS_HALTED = 1 << 0
+STATUS_KEY_BUSY = 1 << 1
+STATUS_IDLE = 1 << 2
+
 
 # GCM core on byte strings (first byte of a block first)
 
@@ -112,6 +117,7 @@ class Tlp:
     ekj0: int
     ks_beats: int
     keystream: list = field(default_factory=list)
+    counted: bool = False
 
 
 @dataclass
@@ -193,24 +199,37 @@ def encrypt_tlp(dwords, header, keystream, hash_key, ekj0, stream):
 
 class Engine:
     def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
         self.hash_keys = {}
         self.staged_keys = {}
         self.pending = set()
+        self.loading = None
         self.halted = False
         self.drop_count = 0
         self.sent_count = 0
         self.error_bits = set()
+        self.counted_tlps = 0
+        self.leaving = []
 
     def present_key(self, slot, hash_key):
         self.pending.add(slot)
         self.staged_keys[slot] = hash_key
 
+    def take_key(self, slot):
+        # the sequencer takes H: KEY_BUSY rises and the slot is no longer valid
+        self.loading = slot
+
     def complete_key(self, slot):
         self.hash_keys[slot] = self.staged_keys.pop(slot)
         self.pending.discard(slot)
+        if self.loading == slot:
+            self.loading = None
 
     def load_key(self, slot, hash_key):
         self.present_key(slot, hash_key)
+        self.take_key(slot)
         self.complete_key(slot)
 
     def slot_ready(self, slot):
@@ -221,7 +240,44 @@ class Engine:
         self.error_bits.update(errors)
         return Result(outcome="fatal", errors=errors)
 
+    # Drain state
+    # A TLP counts from its first beat until it leaves on the link layer, or until its last beat when
+    # it is dropped or holds the fatal beat. Beats after a fatal beat never count. Events are applied
+    # in the order of their edges, and the edges at which STATUS shows them are given in the
+    # interface specification.
+
+    def accept_first_beat(self, tlp):
+        tlp.counted = not self.halted
+        self.counted_tlps += tlp.counted
+
+    def leave(self):
+        # last beat of the oldest sent TLP taken by the link layer
+        tlp = self.leaving.pop(0)
+        tlp.counted = False
+        self.counted_tlps -= 1
+
+    def idle(self):
+        # a running load keeps its slot pending until it ends
+        return self.counted_tlps == 0 and not self.pending
+
+    def status(self):
+        valid = sum(1 << slot for slot in self.hash_keys if slot != self.loading)
+        pending = sum(1 << slot for slot in self.pending)
+        word = STATUS_HALTED if self.halted else 0
+        word |= STATUS_KEY_BUSY if self.loading is not None else 0
+        word |= STATUS_IDLE if self.idle() else 0
+        return word | valid << 8 | pending << 16
+
     def process(self, tlp):
+        result = self.outcome(tlp)
+        if tlp.counted and result.outcome == "sent":
+            self.leaving.append(tlp)
+        elif tlp.counted and result.outcome != "incomplete":
+            tlp.counted = False
+            self.counted_tlps -= 1
+        return result
+
+    def outcome(self, tlp):
         if self.halted:
             return Result(outcome="halted")
         if not tlp.beats:

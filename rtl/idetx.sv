@@ -153,6 +153,9 @@ module idetx #(
   logic         err_framing;
   logic         err_tag_count;
   logic         halted;
+  logic         drained;
+  logic         kl_active;
+  logic         idle;
   logic         tlp_sent;
   logic         s1_last_alloc;
   logic [9:0]   credit_limit;
@@ -246,7 +249,9 @@ module idetx #(
     .err_slot              (err_slot),
     .err_framing           (err_framing),
     .err_tag_count         (err_tag_count),
-    .halted                (halted)
+    .halted                (halted),
+    .s2_last               (s2_last),
+    .drained               (drained)
   );
 
   // tag channel and in-flight TLP context
@@ -386,7 +391,8 @@ module idetx #(
     .kl_hold           (kl_hold),
     .slot_valid        (slot_valid),
     .slot_pending      (slot_pending),
-    .kl_busy           (kl_busy)
+    .kl_busy           (kl_busy),
+    .kl_active         (kl_active)
   );
 
   // S4 and S5 GHASH lanes
@@ -524,6 +530,9 @@ module idetx #(
     .mac_write_edge   (mac_write_edge)
   );
 
+  // drain status
+  assign idle = drained & !kl_active;
+
   // APB slave and register file
   logic        reg_req;
   logic        reg_write;
@@ -569,6 +578,7 @@ module idetx #(
     .slot_valid    (slot_valid),
     .slot_pending  (slot_pending),
     .kl_busy       (kl_busy),
+    .idle          (idle),
     .tlp_sent      (tlp_sent),
     .credit_limit  (credit_limit)
   );

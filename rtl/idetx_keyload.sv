@@ -21,7 +21,8 @@ module idetx_keyload (
   output logic         kl_hold,
   output logic [7:0]   slot_valid,
   output logic [7:0]   slot_pending,
-  output logic         kl_busy
+  output logic         kl_busy,
+  output logic         kl_active
 );
 
   // Swap between bus order and GF order (bit reversal inside each byte)
@@ -213,6 +214,10 @@ module idetx_keyload (
   assign kl_data = power;
   assign kl_hold = write_pending;
   assign kl_busy = busy;
+
+  // A presented key counts from the edge that samples it, one edge before its
+  // pending bit is set.
+  assign kl_active = request_valid | busy;
 
   // slot flags
   // A new request sets its pending bit even while its own slot finishes a

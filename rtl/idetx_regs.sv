@@ -16,6 +16,7 @@ module idetx_regs (
   input  logic [7:0]  slot_valid,
   input  logic [7:0]  slot_pending,
   input  logic        kl_busy,
+  input  logic        idle,
   input  logic        tlp_sent,
   output logic [9:0]  credit_limit
 );
@@ -121,7 +122,7 @@ module idetx_regs (
   always_comb begin
     case (word)
       WORD_ID:           read_value = ID_VALUE;
-      WORD_STATUS:       read_value = {8'd0, slot_pending, slot_valid, 6'd0, kl_busy, halted};
+      WORD_STATUS:       read_value = {8'd0, slot_pending, slot_valid, 5'd0, idle, kl_busy, halted};
       WORD_ERROR:        read_value = {28'd0, error};
       WORD_DROP_COUNT:   read_value = {16'd0, drop_count};
       WORD_CREDIT_LIMIT: read_value = {22'd0, credit_limit};

@@ -68,7 +68,11 @@ module idetx_tl_rx #(
   output logic         err_slot,
   output logic         err_framing,
   output logic         err_tag_count,
-  output logic         halted
+  output logic         halted,
+
+  // drain state
+  input  logic         s2_last,
+  output logic         drained
 );
 
   localparam int BUFFER_BEATS = 512;
@@ -355,6 +359,17 @@ module idetx_tl_rx #(
       err_tag_count <= active & !framing_error & tag_error;
     end
   end
+
+  // drain state
+  // While halted, an offending TLP whose first beat was allocated keeps its
+  // descriptor for good. S2 then still holds its beat before the fatal one,
+  // which was not a last beat, so one descriptor in use counts as drained.
+  logic one_allocated;
+  logic front_empty;
+
+  assign one_allocated = &free_descriptors[8:0];
+  assign front_empty = expect_sop & !desc_push & !beat_valid;
+  assign drained = halted ? free_descriptors[9] | (one_allocated & !s2_last) : free_descriptors[9] & front_empty;
 
   // position after the beat in S1
   logic x_sop;

@@ -267,6 +267,9 @@ module idetx_tb;
     int tl_hold_left = 0;
     int tl_gap_after_tlp = 0;
     int tl_gap_left = 0;
+    int tl_last_hold = 0;
+    int tl_last_hold_left = 0;
+    bit tl_last_stop = 1'b0;
     int tag_stall_percent = 0;
     int tag_stall_max = 1;
     int tag_hold_left = 0;
@@ -318,6 +321,15 @@ module idetx_tb;
     longint tl_last_accept_cycle = 0;
     realtime tl_last_accept_time = 0.0;
 
+    // drain model of STATUS.IDLE
+    int counted_certain = 0;
+    int counted_maybe = 0;
+    longint hold_edge = -1;
+    byte activity[ACTIVITY_DEPTH];
+    int idle_reads = 0;
+    int idle_reads_low = 0;
+    int idle_reads_high = 0;
+
     // reset tracking
     int core_low_edges = 0;
     int core_high_edges = 0;
@@ -359,6 +371,8 @@ module idetx_tb;
     bit apb_result_must_error = 1'b0;
     bit apb_result_may_error = 1'b0;
     longint apb_result_edges = 0;
+    longint apb_result_first = 0;
+    longint apb_result_last = 0;
     int core_low_pedges = 0;
     int core_high_pedges = 0;
     int core_last_low_pedges = 0;
@@ -442,8 +456,133 @@ module idetx_tb;
       end
       tl_hold_left = 0;
       tl_gap_left = 0;
+      tl_last_hold_left = 0;
       tag_hold_left = 0;
       ks_hold_left = 0;
+      counted_certain = 0;
+      counted_maybe = 0;
+      hold_edge = -1;
+    endfunction
+
+    // Move a TLP between the drain model's counts.
+    function automatic void set_counted(Tlp t, input int state);
+      if (t.counted == ACTIVITY_CERTAIN) begin
+        counted_certain--;
+      end else if (t.counted == ACTIVITY_MAYBE) begin
+        counted_maybe--;
+      end
+      t.counted = state;
+      if (state == ACTIVITY_CERTAIN) begin
+        counted_certain++;
+      end else if (state == ACTIVITY_MAYBE) begin
+        counted_maybe++;
+      end
+    endfunction
+
+    // A dropped TLP and the TLP of a fatal beat count up to the cycle after the edge of that beat.
+    function automatic void release_after_this_edge(Tlp t);
+      set_counted(t, ACTIVITY_NONE);
+      hold_edge = cycle;
+    endfunction
+
+    // Record what holds STATUS.IDLE low after this edge: TLPs in the block and key loads from the
+    // first edge that samples aes_h_valid. The end of a load shows only in STATUS, so it is unsure
+    // from its earliest end until a poll has seen it. The core may take a TLP or a key a few edges
+    // before the bench tracks the channels again after a core reset.
+    function automatic void record_activity();
+      int code;
+      code = ACTIVITY_NONE;
+      if ((!rst_n && core_low_edges < 5) || (rst_n && core_last_low_edges >= 4 && core_high_edges <= 6) ||
+          counted_maybe > 0) begin
+        code = ACTIVITY_MAYBE;
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (key_loading[s] && key_present_edge[s] >= 0) begin
+          if (key_taken_edge[s] < 0 || cycle <= key_taken_edge[s] + 600) begin
+            code = ACTIVITY_CERTAIN;
+          end else if (code == ACTIVITY_NONE) begin
+            code = ACTIVITY_MAYBE;
+          end
+        end
+      end
+      if (rst_n && !core_window && (counted_certain > 0 || cycle <= hold_edge)) begin
+        code = ACTIVITY_CERTAIN;
+      end
+      activity[cycle % ACTIVITY_DEPTH] = 8'(code);
+    endfunction
+
+    function automatic int activity_at(input longint edge_index);
+      if (edge_index < 1) begin
+        return ACTIVITY_MAYBE;
+      end
+      if (edge_index > cycle || edge_index <= cycle - ACTIVITY_DEPTH) begin
+        return ACTIVITY_MAYBE;
+      end
+      return int'(activity[edge_index % ACTIVITY_DEPTH]);
+    endfunction
+
+    // Whether STATUS.IDLE may read "value" after edge x: 0 needs possible activity in the widest lag
+    // window, 1 needs no certain activity in the narrowest.
+    function automatic bit idle_allowed(input longint x, input bit value);
+      if (value) begin
+        for (longint y = x - IDLE_RISE_MIN; y <= x - IDLE_FALL_MAX; y++) begin
+          if (activity_at(y) == ACTIVITY_CERTAIN) begin
+            return 1'b0;
+          end
+        end
+        return 1'b1;
+      end
+      for (longint y = x - IDLE_RISE_MAX; y <= x - IDLE_FALL_MIN; y++) begin
+        if (activity_at(y) != ACTIVITY_NONE) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function automatic string activity_text(input longint first, input longint last);
+      string text;
+      text = "";
+      for (longint y = first; y <= last; y++) begin
+        case (activity_at(y))
+          ACTIVITY_NONE: text = {text, "."};
+          ACTIVITY_MAYBE: text = {text, "?"};
+          default: text = {text, "#"};
+        endcase
+      end
+      return text;
+    endfunction
+
+    // Hold a STATUS read to the drain model: the read samples at one edge from its setup phase to
+    // two pclk cycles before apb_ready, and IDLE must fit the activity at one of them.
+    function automatic void check_idle_read(input logic [31:0] value, input longint first, input longint last);
+      bit fits;
+      bit may_read[2];
+      fits = 1'b0;
+      may_read[0] = 1'b0;
+      may_read[1] = 1'b0;
+      for (longint x = first; x <= last; x++) begin
+        if (idle_allowed(x, value[STATUS_IDLE])) begin
+          fits = 1'b1;
+        end
+        for (int v = 0; v < 2; v++) begin
+          if (idle_allowed(x, v[0])) begin
+            may_read[v] = 1'b1;
+          end
+        end
+      end
+      idle_reads++;
+      if (!may_read[1]) begin
+        idle_reads_low++;
+      end else if (!may_read[0]) begin
+        idle_reads_high++;
+      end
+      if (!fits) begin
+        fail($sformatf("STATUS %08h: IDLE %b fits no edge from %0d to %0d of the read", value, value[STATUS_IDLE], first,
+                       last));
+        $display("    activity from edge %0d (# busy, ? unsure): %s", first - IDLE_RISE_MAX,
+                 activity_text(first - IDLE_RISE_MAX, last));
+      end
     endfunction
 
     // Decide what the DUT does with a TLP on a slot whose key may be loading. At the edge that first
@@ -535,6 +674,7 @@ module idetx_tb;
     endfunction
 
     function automatic void resolve_dropped(Tlp t);
+      set_counted(t, ACTIVITY_NONE);
       drops_since_reset++;
       error_certain[t.drop_bit] = 1'b1;
       error_possible[t.drop_bit] = 1'b1;
@@ -560,6 +700,7 @@ module idetx_tb;
           return;
         end
         out_tlp = exp_q.pop_front();
+        set_counted(out_tlp, ACTIVITY_CERTAIN);
         out_index = 0;
         out_tlp_reported = 1'b0;
         out_tlp.out_first_edge = cycle - 1;
@@ -585,6 +726,8 @@ module idetx_tb;
       if (out_index == out_tlp.out_data.size()) begin
         sent_since_reset++;
         tlps_sent_total++;
+        set_counted(out_tlp, ACTIVITY_NONE);
+        out_tlp.out_last_edge = cycle;
         out_tlp = null;
       end
     endfunction
@@ -650,6 +793,12 @@ module idetx_tb;
         t = plan_q[0];
         if (plan_beat == 0) begin
           decide_fate(t);
+          if (t.fate != FATE_DISCARD) begin
+            set_counted(t, ACTIVITY_CERTAIN);
+          end
+        end
+        if (t.fate == FATE_FATAL && plan_beat == t.fault_beat) begin
+          release_after_this_edge(t);
         end
         tl_beats_total++;
         tl_last_accept_cycle = cycle;
@@ -657,6 +806,12 @@ module idetx_tb;
         plan_beat++;
         tl_presenting = 1'b0;
         if (plan_beat == t.in_data.size()) begin
+          if (t.fate == FATE_DROP) begin
+            release_after_this_edge(t);
+          end else if (t.fate == FATE_MAYBE) begin
+            set_counted(t, ACTIVITY_MAYBE);
+            hold_edge = cycle;
+          end
           t.accept_last_edge = cycle;
           last_driven_id = t.id;
           void'(plan_q.pop_front());
@@ -758,6 +913,15 @@ module idetx_tb;
           offer = 1'b0;
         end else if (offer && tl_stall_percent > 0 && chance(tl_stall_percent)) begin
           tl_hold_left = rand_range(0, tl_stall_max - 1);
+          offer = 1'b0;
+        end
+        // hold back the last beat of a TLP when asked
+        if (offer && plan_beat == 0) begin
+          tl_last_hold_left = tl_last_hold;
+        end else if (offer && plan_beat == plan_q[0].in_data.size() - 1 && (tl_last_hold_left > 0 || tl_last_stop)) begin
+          if (tl_last_hold_left > 0) begin
+            tl_last_hold_left--;
+          end
           offer = 1'b0;
         end
         if (offer) begin
@@ -888,6 +1052,7 @@ module idetx_tb;
         @(negedge clk);
         cycle++;
         sample_core();
+        record_activity();
         check_passthrough();
         @(posedge clk);
         #(period_ns / 4.0);
@@ -914,6 +1079,8 @@ module idetx_tb;
       apb_result_edges = pcycle - apb_setup_edge;
       apb_end_time = $realtime;
       apb_ready_time = $realtime - pclk_period_ns / 2.0;
+      apb_result_first = longint'($ceil((apb_start_time - 0.01) / period_ns - 0.5)) - 1;
+      apb_result_last = longint'($floor((apb_ready_time - 2.0 * pclk_period_ns - 0.01) / period_ns - 0.5));
       apb_phase = 0;
       apb_done_count++;
     endfunction
@@ -1049,6 +1216,8 @@ module idetx_tb;
       apb_access(1'b0, address, '0, rdata, slverr);
       if (slverr) begin
         fail($sformatf("read of %03h ended with apb_slverr", address));
+      end else if (address[11:2] == REG_STATUS[11:2]) begin
+        check_idle_read(rdata, apb_result_first, apb_result_last);
       end
     endtask
 
@@ -1114,6 +1283,7 @@ module idetx_tb;
 
     function automatic void apply_fault(Tlp t, input int fault);
       t.fault = fault;
+      t.fault_beat = 0;
       case (fault)
         FAULT_EARLY_EOP: begin
           t.in_eop[0] = 1'b1;
@@ -1125,6 +1295,7 @@ module idetx_tb;
           end
         end
         FAULT_LATE_EOP: begin
+          t.fault_beat = t.beats - 1;
           t.in_eop[t.beats - 1] = 1'b0;
           t.in_dwen[t.beats - 1] = 8'hff;
           t.in_data.push_back(rand256());
@@ -1136,12 +1307,14 @@ module idetx_tb;
           t.in_dwen[0] = 8'h7f;
         end
         FAULT_DWEN_LAST: begin
+          t.fault_beat = t.beats - 1;
           t.in_dwen[t.beats - 1] = (t.in_dwen[t.beats - 1] == 8'hff) ? 8'h7f : {t.in_dwen[t.beats - 1][6:0], 1'b1};
         end
         FAULT_SOP_MISSING: begin
           t.in_sop[0] = 1'b0;
         end
         FAULT_SOP_INSIDE: begin
+          t.fault_beat = 1;
           t.in_sop[1] = 1'b1;
         end
         FAULT_TAG_COUNT: begin
@@ -1326,6 +1499,25 @@ module idetx_tb;
       return mask;
     endfunction
 
+    // Read STATUS and require IDLE to read "expected". The drain model must give the same value over
+    // the whole read, so that the step tests what it says.
+    task automatic check_idle(input string step, input bit expected);
+      logic [31:0] value;
+      apb_read(REG_STATUS, value);
+      for (longint x = apb_result_first; x <= apb_result_last; x++) begin
+        if (idle_allowed(x, !expected)) begin
+          fail($sformatf("%s: the drain model allows IDLE %b at edge %0d, so the step does not decide", step, !expected,
+                         x));
+          break;
+        end
+      end
+      if (value[STATUS_IDLE] !== expected) begin
+        fail($sformatf("%s: STATUS.IDLE is %b, expected %b (STATUS %08h)", step, value[STATUS_IDLE], expected, value));
+      end else begin
+        note($sformatf("%s: STATUS.IDLE %b (STATUS %08h)", step, expected, value));
+      end
+    endtask
+
     // Compare the status registers with the model at a quiet moment.
     task automatic check_registers(input string step);
       logic [31:0] value;
@@ -1482,6 +1674,8 @@ module idetx_tb;
 
     task automatic finish_run();
       note($sformatf("%0d TLPs sent, %0d ll beats, %0d tl beats", tlps_sent_total, ll_beats_total, tl_beats_total));
+      note($sformatf("STATUS.IDLE: %0d reads checked, %0d had to read 0 and %0d had to read 1", idle_reads,
+                     idle_reads_low, idle_reads_high));
       $display("FIGURE cycles %0d", cycle);
       if (rxf_checked == 0) begin
         fail("the pass-through was never checked");
@@ -1826,14 +2020,40 @@ module idetx_tb;
     endtask
 
     // run: errors (fatal framing, review finding 1 and second-review case R2-3)
+    // Let TLPs held ahead of a faulty one leave until half of them, a quarter and so on down to one
+    // remain, and read IDLE at each count. Each is a one-beat read, so the link layer takes them
+    // beat by beat as the credit limit rises, and none returns credit until all have left.
+    task automatic release_ahead(input string name, input int held);
+      longint beats;
+      beats = ll_beats_total;
+      credit_mode = CREDIT_HOLD;
+      for (int left = held / 2; left >= 1; left = left / 2) begin
+        set_credit_limit(held - left);
+        wait_cycles(held);
+        if (ll_beats_total - beats != held - left) begin
+          fail($sformatf("%s: %0d beats sent with a credit limit of %0d", name, ll_beats_total - beats, held - left));
+        end
+        check_idle($sformatf("%s: halted, %0d of the TLPs ahead still held", name, left), 1'b0);
+      end
+      set_credit_limit(held);
+      credit_mode = CREDIT_IMMEDIATE;
+    endtask
+
+    // "held_ahead" TLPs ahead of the faulty one wait for credit, else three go ahead with credit.
+    // More than 8 held are one-beat reads that leave in steps. With "stuck_load" the key load after
+    // the halt is for the faulty TLP's slot, whose first beat was allocated, so the load waits for good.
     task automatic fatal_case(input string name, input int fault, input int header, input int payload,
-                              input int slot = 0);
+                              input int slot = 0, input int held_ahead = 0, input bit stuck_load = 1'b0);
       Tlp bad;
       logic [31:0] value;
       note($sformatf("fatal case: %s", name));
       load_key(0, 1'b1);
-      for (int i = 0; i < 3; i++) begin
-        queue_tlp(new_write(4, rand_range(1, 24), 0));
+      if (held_ahead > 0) begin
+        set_credit_limit(0);
+      end
+      for (int i = 0; i < (held_ahead > 0 ? held_ahead : 3); i++) begin
+        wait_queue_below(8);
+        queue_tlp(held_ahead > 8 ? new_read(3, rand_range(0, 1023), 0) : new_write(4, rand_range(1, 24), 0));
       end
       bad = new_write(header, payload, slot);
       if (fault == FAULT_TAG_COUNT && payload == 0) begin
@@ -1845,19 +2065,46 @@ module idetx_tb;
       for (int i = 0; i < 4; i++) begin
         queue_tlp(new_write(3, rand_range(1, 40), 0));
       end
+
+      // The TLPs ahead of the faulty one still count while credit holds them, and nothing else does.
+      if (held_ahead > 0) begin
+        wait (inputs_consumed());
+        wait_cycles(20);
+        check_idle($sformatf("%s: halted, TLPs ahead (%0d) held by CREDIT_LIMIT 0", name, held_ahead), 1'b0);
+        if (held_ahead > 8) begin
+          release_ahead(name, held_ahead);
+        end
+        set_credit_limit(64);
+      end
       wait_drain(name, 3000);
       if (!halt_expected) begin
         fail($sformatf("%s: the faulty TLP was never accepted", name));
       end
+      check_idle({name, ": halted, TLPs ahead sent"}, 1'b1);
 
       // the block stays halted and keeps consuming
       for (int i = 0; i < 6; i++) begin
         queue_tlp(new_mixed());
       end
-      load_key(2, 1'b0);
-      wait_drain({name, " after halt"}, 3000);
-      wait_key(2, 4000);
-      wait_cycles(100);
+      if (stuck_load) begin
+        wait_drain({name, " after halt"}, 3000);
+        load_key(slot, 1'b0);
+        wait (key_loading[slot] && key_present_edge[slot] >= 0);
+        wait_cycles(400);
+        apb_read(REG_STATUS, value);
+        if (!value[16 + slot] || value[STATUS_KEY_BUSY] || value[STATUS_IDLE]) begin
+          fail($sformatf("%s: a load of the faulty TLP's slot %0d reads STATUS %08h, expected pending, not busy, not idle",
+                         name, slot, value));
+        end else begin
+          note($sformatf("%s: load of slot %0d pending for good, STATUS %08h", name, slot, value));
+        end
+        check_idle({name, ": load of the faulty TLP's slot"}, 1'b0);
+      end else begin
+        load_key(2, 1'b0);
+        wait_drain({name, " after halt"}, 3000);
+        wait_key(2, 4000);
+        wait_cycles(100);
+      end
       apb_read(REG_STATUS, value);
       if (value[0] != 1'b1) begin
         fail($sformatf("%s: STATUS %08h does not show the halt", name, value));
@@ -1868,21 +2115,35 @@ module idetx_tb;
       core_reset_pulse();
       wait_core_out_of_reset();
       check_after_core_reset({name, " then core reset"});
+      check_idle({name, " then core reset"}, 1'b1);
     endtask
 
     task automatic run_errors();
       watchdog_cycles = 60000;
       start_run();
-      fatal_case("early tl_eop on a 512-byte write", FAULT_EARLY_EOP, 4, 128);
+
+      // a dropped TLP counts until its last beat is accepted
+      note("TLP dropped on unloaded slot 5, its last beat withheld");
+      tl_last_stop = 1'b1;
+      queue_tlp(new_write(4, 40, 5));
+      wait (plan_beat > 0);
+      check_idle("dropped TLP before its last beat", 1'b0);
+      tl_last_stop = 1'b0;
+      wait_drain("dropped TLP", 1000);
+      check_idle("dropped TLP after its last beat", 1'b1);
+      check_registers("dropped TLP");
+      clear_errors();
+
+      fatal_case("early tl_eop on a 512-byte write", FAULT_EARLY_EOP, 4, 128, 0, 1);
       fatal_case("late tl_eop on a one-beat write", FAULT_LATE_EOP, 3, 4);
-      fatal_case("late tl_eop on a multi-beat write", FAULT_LATE_EOP, 4, 30);
+      fatal_case("late tl_eop on a multi-beat write", FAULT_LATE_EOP, 4, 30, 0, 256, 1'b1);
       fatal_case("partial dword enables before the last beat", FAULT_DWEN_MIDDLE, 3, 20);
       fatal_case("wrong dword enables on the last beat", FAULT_DWEN_LAST, 4, 9);
       fatal_case("missing tl_sop", FAULT_SOP_MISSING, 3, 12);
       fatal_case("tl_sop inside a TLP", FAULT_SOP_INSIDE, 4, 40);
       fatal_case("tag keystream count one too many", FAULT_TAG_COUNT, 4, 16);
       fatal_case("tag keystream count on a read", FAULT_TAG_COUNT, 3, 0);
-      fatal_case("tl_sop inside a TLP on an unloaded slot", FAULT_SOP_INSIDE, 3, 20, 6);
+      fatal_case("tl_sop inside a TLP on an unloaded slot", FAULT_SOP_INSIDE, 3, 20, 6, 2);
     endtask
 
     // run: slots (review finding 2, key loads mid-traffic, second-review case R2-2)
@@ -1985,6 +2246,259 @@ module idetx_tb;
       if (value[15:8] != 8'b0101_1111) begin
         fail($sformatf("STATUS slot valid is %02h, expected 5f", value[15:8]));
       end
+
+      // STATUS.IDLE against a key load and lone TLPs, edge by edge
+      idle_sweeps();
+    endtask
+
+    // STATUS sweeps
+    // Each step starts a STATUS read right after a pclk edge, with the engine otherwise quiet, so
+    // that every read samples at the same edge offset o from that edge, and moves one event across
+    // the read in steps of one edge. sweep_fit[o][p] keeps the offsets o (from SWEEP_OFFSET_MIN) and
+    // pending lags p (from PENDING_EDGES_MIN) that fit every step so far. A key load's SLOT_PENDING
+    // bit in the same read pins the offset, so the later TLP steps check the IDLE edges exactly.
+    bit sweep_fit[SWEEP_OFFSETS][SWEEP_LAGS];
+    int sweep_steps = 0;
+    bit sweep_failed = 1'b0;
+
+    function automatic void sweep_restart();
+      for (int o = 0; o < SWEEP_OFFSETS; o++) begin
+        for (int p = 0; p < SWEEP_LAGS; p++) begin
+          sweep_fit[o][p] = 1'b1;
+        end
+      end
+      sweep_steps = 0;
+      sweep_failed = 1'b0;
+    endfunction
+
+    // expected IDLE after edge x for activity from edge first to edge last - 1: 0, 1 or 2 (either)
+    function automatic int sweep_idle(input longint x, input longint first, input longint last);
+      if (x >= first + IDLE_FALL_MAX && x < last + IDLE_RISE_MIN) begin
+        return 0;
+      end
+      if (x < first + IDLE_FALL_MIN || x >= last + IDLE_RISE_MAX) begin
+        return 1;
+      end
+      return 2;
+    endfunction
+
+    // Narrow the fit by one step. "kind" 0 is a key load presented at edge "first" (never ending
+    // within the read), 1 a TLP counted from edge "first" to edge "last".
+    function automatic void sweep_fit_step(input string name, input longint start_edge, input logic [31:0] value,
+                                           input int kind, input int slot, input longint first, input longint last);
+      bit any;
+      any = 1'b0;
+      sweep_steps++;
+      for (int o = 0; o < SWEEP_OFFSETS; o++) begin
+        longint x;
+        x = start_edge + SWEEP_OFFSET_MIN + o;
+        for (int p = 0; p < SWEEP_LAGS; p++) begin
+          int idle;
+          if (x < apb_result_first || x > apb_result_last) begin
+            sweep_fit[o][p] = 1'b0;
+          end
+          if (kind == 0) begin
+            if (value[16 + slot] != (x >= first + PENDING_EDGES_MIN + p)) begin
+              sweep_fit[o][p] = 1'b0;
+            end
+            idle = sweep_idle(x, first, x + IDLE_RISE_MAX + 1);
+          end else begin
+            idle = sweep_idle(x, first, last);
+          end
+          if (idle != 2 && value[STATUS_IDLE] != idle[0]) begin
+            sweep_fit[o][p] = 1'b0;
+          end
+          if (sweep_fit[o][p]) begin
+            any = 1'b1;
+          end
+        end
+      end
+      if (!any && !sweep_failed) begin
+        sweep_failed = 1'b1;
+        fail($sformatf("%s: STATUS %08h fits no sample offset that fits the steps before (read from edge %0d)", name,
+                       value, start_edge));
+      end
+    endfunction
+
+    function automatic string sweep_offsets();
+      string text;
+      text = "";
+      for (int o = 0; o < SWEEP_OFFSETS; o++) begin
+        for (int p = 0; p < SWEEP_LAGS; p++) begin
+          if (sweep_fit[o][p]) begin
+            text = {text, $sformatf(" %0d/%0d", SWEEP_OFFSET_MIN + o, PENDING_EDGES_MIN + p)};
+          end
+        end
+      end
+      return text;
+    endfunction
+
+    function automatic int sweep_offset_bound(input bit upper);
+      int bound;
+      bound = upper ? -1000 : 1000;
+      for (int o = 0; o < SWEEP_OFFSETS; o++) begin
+        for (int p = 0; p < SWEEP_LAGS; p++) begin
+          if (sweep_fit[o][p]) begin
+            if (upper && SWEEP_OFFSET_MIN + o > bound) begin
+              bound = SWEEP_OFFSET_MIN + o;
+            end else if (!upper && SWEEP_OFFSET_MIN + o < bound) begin
+              bound = SWEEP_OFFSET_MIN + o;
+            end
+          end
+        end
+      end
+      return bound;
+    endfunction
+
+    // Start a STATUS read right after a pclk edge, and take the edge count there as its start edge.
+    task automatic sweep_read_start(output longint start_edge);
+      wait (apb_phase == 0 && !apb_pending);
+      wait_pclk(5);
+      start_edge = cycle;
+      apb_start(1'b0, REG_STATUS, '0);
+    endtask
+
+    task automatic sweep_read_finish(output logic [31:0] value);
+      bit slverr;
+      bit aborted;
+      apb_finish(value, slverr, aborted);
+      if (slverr || aborted) begin
+        fail("STATUS read of a sweep ended with apb_slverr");
+      end
+      check_idle_read(value, apb_result_first, apb_result_last);
+    endtask
+
+    // One key-load step: present a load on an idle engine, read STATUS, end the load with a core reset.
+    int key_steps_before = 0;
+    int key_steps_waiting = 0;
+    int key_steps_busy = 0;
+
+    task automatic key_sweep_step(input int slot, input int delay, output bit pending);
+      longint start_edge;
+      logic [31:0] value;
+      sweep_read_start(start_edge);
+      fork
+        begin
+          repeat (delay) @(posedge clk);
+          key_slot_q.push_back(slot);
+          key_data_q.push_back(rand128());
+        end
+      join_none
+      sweep_read_finish(value);
+      wait (key_loading[slot] && key_present_edge[slot] >= 0);
+      sweep_fit_step($sformatf("key load %0d edges after the read", delay), start_edge, value, 0, slot,
+                     key_present_edge[slot], 0);
+      pending = value[16 + slot];
+      if (!value[16 + slot]) begin
+        key_steps_before++;
+      end else if (!value[STATUS_KEY_BUSY] && !value[STATUS_IDLE]) begin
+        key_steps_waiting++;
+      end else if (value[STATUS_KEY_BUSY] && !value[STATUS_IDLE]) begin
+        key_steps_busy++;
+      end
+      core_reset_pulse();
+      wait_core_out_of_reset();
+    endtask
+
+    // One TLP step: the TLP's first beat is offered "delay" edges after the start edge. A read on slot
+    // 0 follows 60 cycles after it, when the STATUS read has sampled. Its tag, on hand early, keeps
+    // tl_ready high in every cycle, which it is not with one tag on hand.
+    task automatic tlp_sweep_step(Tlp t, input int delay, output longint first, output longint last);
+      longint start_edge;
+      logic [31:0] value;
+      sweep_read_start(start_edge);
+      tl_gap_left = delay;
+      tl_gap_after_tlp = 60;
+      queue_tlp(t);
+      queue_tlp(new_read(3, 1, 0));
+      sweep_read_finish(value);
+      wait_drain("sweep TLP", 400);
+      tl_gap_after_tlp = 0;
+      first = t.accept_first_edge - start_edge;
+      if (t.fate == FATE_DROP) begin
+        last = t.accept_last_edge + 1;
+      end else begin
+        last = t.out_last_edge;
+      end
+      sweep_fit_step($sformatf("%s from edge %0d", t.describe(), first), start_edge, value, 1, 0, t.accept_first_edge,
+                     last);
+      last = last - start_edge;
+    endtask
+
+    // Sweep a key load across a STATUS read, coarse and then edge by edge where SLOT_PENDING flips,
+    // so that one read sees the slot pending before KEY_BUSY rises; then sweep a lone TLP of each
+    // kind across the read, from before its first beat to after it has left.
+    task automatic idle_sweeps();
+      int flip;
+      int low;
+      int high;
+      bit pending;
+      longint first;
+      longint last;
+      note("STATUS.IDLE: key load swept across a STATUS read");
+      sweep_restart();
+      key_steps_before = 0;
+      key_steps_waiting = 0;
+      key_steps_busy = 0;
+      flip = -1;
+      for (int delay = 0; delay <= 60 && flip < 0; delay = delay + 6) begin
+        key_sweep_step(4, delay, pending);
+        if (!pending) begin
+          flip = delay;
+        end
+      end
+      if (flip < 0) begin
+        fail("no key load of the coarse sweep came after the STATUS read sampled");
+        return;
+      end
+      for (int delay = flip - 10; delay < flip + 2; delay++) begin
+        if (delay >= 0 && delay % 6 != 0) begin
+          key_sweep_step(4, delay, pending);
+        end
+      end
+      note($sformatf("%0d steps: %0d before the load, %0d pending before KEY_BUSY, %0d busy; offsets/lags that fit:%s",
+                     sweep_steps, key_steps_before, key_steps_waiting, key_steps_busy, sweep_offsets()));
+      if (key_steps_before == 0 || key_steps_waiting == 0 || key_steps_busy == 0) begin
+        fail("the key-load sweep missed a phase: before the load, pending before KEY_BUSY, or busy");
+      end
+
+      // lone TLPs need a valid slot
+      load_key(0, 1'b1);
+      low = sweep_offset_bound(1'b0);
+      high = sweep_offset_bound(1'b1);
+      note($sformatf("STATUS.IDLE: lone TLPs swept across a STATUS read sampling at edge %0d to %0d", low, high));
+      begin
+        int calibration;
+        int span;
+        tlp_sweep_step(new_write(4, 4, 0), 0, first, last);
+        calibration = int'(first);
+        span = int'(last - first);
+        for (int position = low - span - IDLE_RISE_MAX - 2; position <= high + 2; position++) begin
+          if (position - calibration >= 0) begin
+            tlp_sweep_step(new_write(4, 4, 0), position - calibration, first, last);
+          end
+        end
+        note($sformatf("16-byte write: %0d edges in the block, offsets/lags that fit:%s", span, sweep_offsets()));
+      end
+
+      // a two-beat TLP dropped on an unloaded slot, its last beat held for three cycles
+      begin
+        int calibration;
+        int span;
+        tl_last_hold = 3;
+        tlp_sweep_step(new_write(3, 6, 7), 0, first, last);
+        calibration = int'(first);
+        span = int'(last - first);
+        for (int position = low - span - IDLE_RISE_MAX - 2; position <= high + 2; position++) begin
+          if (position - calibration >= 0) begin
+            tlp_sweep_step(new_write(3, 6, 7), position - calibration, first, last);
+          end
+        end
+        tl_last_hold = 0;
+        note($sformatf("dropped two-beat write: %0d edges in the block, offsets/lags that fit:%s", span,
+                       sweep_offsets()));
+        clear_errors();
+      end
     endtask
 
     // run: credit (review finding 4)
@@ -2056,8 +2570,10 @@ module idetx_tb;
       if (ll_beats_total != beats) begin
         fail($sformatf("%0d beats were sent with a credit limit of 0", ll_beats_total - beats));
       end
+      check_idle("TLPs held by CREDIT_LIMIT 0", 1'b0);
       set_credit_limit(512);
       wait_drain("credit limit 512", 4000);
+      check_idle("last beat drained", 1'b1);
 
       // small limits with random credit return
       for (int step = 0; step < 3; step++) begin
@@ -2075,6 +2591,18 @@ module idetx_tb;
       end
       set_credit_limit(64);
       check_registers("credit limits");
+
+      // TLPs held by zero credit are lost with a core reset
+      note("TLPs held by CREDIT_LIMIT 0 across a core reset");
+      set_credit_limit(0);
+      one_beat_traffic(12);
+      wait (inputs_consumed());
+      wait_cycles(50);
+      check_idle("TLPs held before the core reset", 1'b0);
+      core_reset_pulse();
+      wait_core_out_of_reset();
+      check_after_core_reset("TLPs held across a core reset");
+      check_idle("after the core reset", 1'b1);
     endtask
 
     // run: rate (review findings 5 and 8, and the throughput of other sizes)
@@ -2408,6 +2936,9 @@ module idetx_tb;
         end
         apb_finish(value, slverr, aborted);
         apb_probe = 1'b0;
+        if (!slverr && !aborted) begin
+          check_idle_read(value, apb_result_first, apb_result_last);
+        end
 
         // after a core reset: access in the first cycle, slots invalid
         if (which != 1) begin
@@ -2426,8 +2957,10 @@ module idetx_tb;
           end
           wait_drain("first TLP after reset", 2000);
           check_after_core_reset($sformatf("round %0d", round));
+          check_idle($sformatf("round %0d: key load presented after the core reset", round), 1'b0);
           wait_key(3, 8000);
           check_registers($sformatf("round %0d after the core reset", round));
+          check_idle($sformatf("round %0d: key load done", round), 1'b1);
           clear_errors();
         end else begin
           wait_pclk(6);
@@ -2651,7 +3184,7 @@ module idetx_tb;
 
       // reserved fields read 0
       apb_read(REG_STATUS, value);
-      if (value[31:24] != 0 || value[7:2] != 0) begin
+      if (value[31:24] != 0 || value[7:3] != 0) begin
         fail($sformatf("STATUS reserved bits are set: %08h", value));
       end
       apb_read(REG_DROP_COUNT, value);
@@ -2725,13 +3258,17 @@ module idetx_tb;
         first_cycle_access(which);
       end
 
-      // traffic still runs after all this
+      // traffic still runs after all this, with STATUS polled throughout
       load_key(0, 1'b1);
       set_slots(8'b0000_0001);
       gen_mode = GEN_MIXED;
-      wait_cycles(400);
+      for (int i = 0; i < 6; i++) begin
+        apb_read(REG_STATUS, value);
+        wait_cycles(rand_range(0, 20));
+      end
       gen_mode = GEN_OFF;
       wait_drain("traffic after the APB resets", 4000);
+      check_idle("traffic after the APB resets drained", 1'b1);
       apb_read(REG_ID, value);
       if (value != ID_VALUE) begin
         fail($sformatf("ID reads %08h at the end", value));

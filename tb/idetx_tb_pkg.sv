@@ -10,6 +10,11 @@ package idetx_tb_pkg;
   localparam logic [11:0] REG_TLP_COUNT = 12'h014;
   localparam logic [31:0] ID_VALUE = 32'h4944_5458;
 
+  // STATUS fields
+  localparam int STATUS_HALTED = 0;
+  localparam int STATUS_KEY_BUSY = 1;
+  localparam int STATUS_IDLE = 2;
+
   // error register bits
   localparam int ERROR_MALFORMED = 0;
   localparam int ERROR_SLOT = 1;
@@ -37,6 +42,29 @@ package idetx_tb_pkg;
   // edges from the last accepted beat of a TLP alone: MAC write without a flush pair, and release
   localparam int MAC_WRITE_EDGE = 7;
   localparam int RELEASE_EDGES = 4;
+
+  // activity that holds STATUS.IDLE low, recorded for each core edge
+  localparam int ACTIVITY_NONE = 0;
+  localparam int ACTIVITY_MAYBE = 1;
+  localparam int ACTIVITY_CERTAIN = 2;
+  localparam int ACTIVITY_DEPTH = 4096;
+
+  // STATUS.IDLE lag: edges from the edge at which something starts or stops counting to the first
+  // cycle whose STATUS shows it
+  localparam int IDLE_FALL_MIN = 0;
+  localparam int IDLE_FALL_MAX = 0;
+  localparam int IDLE_RISE_MIN = 0;
+  localparam int IDLE_RISE_MAX = 0;
+
+  // A key load counts from the first edge that samples aes_h_valid, and SLOT_PENDING shows it one
+  // edge later.
+  localparam int PENDING_EDGES_MIN = 1;
+  localparam int PENDING_EDGES_MAX = 1;
+
+  // sample offsets that a STATUS sweep tries, in edges from the pclk edge that starts its read
+  localparam int SWEEP_OFFSET_MIN = -2;
+  localparam int SWEEP_OFFSETS = 80;
+  localparam int SWEEP_LAGS = PENDING_EDGES_MAX - PENDING_EDGES_MIN + 1;
 
   // link-layer credit modes
   localparam int CREDIT_IMMEDIATE = 0;
@@ -119,6 +147,7 @@ package idetx_tb_pkg;
     logic [127:0] ekj0;
     int tag_ks_beats;
     int fault;
+    int fault_beat;
 
     // expectation
     int fate;
@@ -135,6 +164,10 @@ package idetx_tb_pkg;
     longint accept_first_edge;
     longint accept_last_edge;
     longint out_first_edge;
+    longint out_last_edge;
+
+    // ACTIVITY_* while the TLP holds STATUS.IDLE low
+    int counted;
 
     function new();
       id = 0;
@@ -152,6 +185,7 @@ package idetx_tb_pkg;
       ekj0 = '0;
       tag_ks_beats = 0;
       fault = FAULT_NONE;
+      fault_beat = -1;
       fate = FATE_NONE;
       drop_bit = -1;
       hash_key = '0;
@@ -160,6 +194,8 @@ package idetx_tb_pkg;
       accept_first_edge = -1;
       accept_last_edge = -1;
       out_first_edge = -1;
+      out_last_edge = -1;
+      counted = ACTIVITY_NONE;
     endfunction
 
     // Decode the sizes from header dword 0.

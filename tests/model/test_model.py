@@ -366,6 +366,96 @@ def test_other_fatal_errors():
         check(f"fatal: {name}", (result.outcome, result.errors) == ("fatal", errors), result.errors)
 
 
+# STATUS and the drain state
+
+def test_status_idle():
+    engine = model.Engine()
+    check("STATUS after a core reset", engine.status() == model.STATUS_IDLE, f"{engine.status():08x}")
+    engine.load_key(0, HASH_KEY)
+    check("slot 0 loaded, idle", engine.status() == 0x0000_0104, f"{engine.status():08x}")
+
+    # a sent TLP counts from its first beat until it leaves, also while credit holds it
+    first = make_tlp(WRITE32_LEN1, 1)
+    second = make_tlp(READ32_LEN16, 0)
+    engine.accept_first_beat(first)
+    check("first beat accepted: not idle", not engine.status() & model.STATUS_IDLE)
+    engine.process(first)
+    engine.accept_first_beat(second)
+    engine.process(second)
+    check("two TLPs sent, none left: not idle", not engine.idle())
+    engine.leave()
+    check("one TLP left: not idle", not engine.idle())
+    engine.leave()
+    check("both left: idle", engine.idle())
+
+    # a dropped TLP counts until its last beat
+    dropped = make_tlp(WRITE32_LEN20, 20, slot=6)
+    engine.accept_first_beat(dropped)
+    check("dropped TLP before its last beat: not idle", not engine.idle())
+    result = engine.process(dropped)
+    check("dropped TLP after its last beat: idle", result.outcome == "dropped" and engine.idle())
+
+    # a key load counts from its presentation, before KEY_BUSY
+    engine.present_key(3, HASH_KEY)
+    check("load presented: pending, not busy, not idle", engine.status() == 0x0008_0100, f"{engine.status():08x}")
+    engine.take_key(3)
+    check("load taken: busy, not idle", engine.status() == 0x0008_0102, f"{engine.status():08x}")
+    engine.complete_key(3)
+    check("load done: idle", engine.status() == 0x0000_0904, f"{engine.status():08x}")
+    engine.present_key(4, HASH_KEY)
+    engine.present_key(5, HASH_KEY)
+    engine.take_key(4)
+    engine.complete_key(4)
+    check("second load queued: not idle", engine.status() == 0x0020_1900, f"{engine.status():08x}")
+    engine.take_key(5)
+    engine.complete_key(5)
+    check("queued load done: idle", engine.idle())
+
+
+def test_halt_idle():
+    engine = fresh_engine()
+    ahead = make_tlp(WRITE32_LEN1, 1)
+    engine.accept_first_beat(ahead)
+    engine.process(ahead)
+    offending = make_tlp(WRITE32_LEN20, 20)
+    offending.beats[1].sop = True
+    engine.accept_first_beat(offending)
+    result = engine.process(offending)
+    check("fatal TLP: halted, TLP ahead not left, not idle",
+          result.outcome == "fatal" and engine.status() & 0x7 == model.STATUS_HALTED, f"{engine.status():08x}")
+    behind = make_tlp(WRITE32_LEN1, 1)
+    engine.accept_first_beat(behind)
+    engine.process(behind)
+    engine.leave()
+    check("TLP ahead left: halted and idle", engine.status() & 0x7 == model.STATUS_HALTED | model.STATUS_IDLE,
+          f"{engine.status():08x}")
+    engine.present_key(2, HASH_KEY)
+    check("load while halted: not idle", not engine.idle())
+    engine.take_key(2)
+    engine.complete_key(2)
+    check("load while halted done: idle", engine.idle() and engine.halted)
+
+    # nothing ahead: idle from the fatal beat on
+    engine = fresh_engine()
+    offending = make_tlp(WRITE32_LEN1, 1)
+    offending.beats[0].sop = False
+    engine.accept_first_beat(offending)
+    engine.process(offending)
+    check("fatal TLP alone: halted and idle", engine.halted and engine.idle())
+    behind = make_tlp(READ32_LEN16, 0)
+    engine.accept_first_beat(behind)
+    check("first beat after the fatal one: still idle", engine.idle())
+
+    # a core reset ends the halt, every count and every load
+    ahead = make_tlp(WRITE32_LEN1, 1)
+    engine = fresh_engine()
+    engine.accept_first_beat(ahead)
+    engine.process(ahead)
+    engine.present_key(1, HASH_KEY)
+    engine.core_reset()
+    check("core reset: STATUS 00000004", engine.status() == model.STATUS_IDLE, f"{engine.status():08x}")
+
+
 # Vector file
 
 def test_vector_file():
@@ -447,7 +537,8 @@ def main():
         check("read the fixture", False, f"raised {error!r}")
     for function in [test_gcm_core, test_power_sum, test_gf_order_route, test_header_parse, test_write_3dw_one_dword,
                      test_write_4dw_four_dwords, test_reads, test_write_128_dwords, test_drops,
-                     test_fatal_early_eop, test_other_fatal_errors, test_vector_file]:
+                     test_fatal_early_eop, test_other_fatal_errors, test_status_idle, test_halt_idle,
+                     test_vector_file]:
         run_group(function)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not passed else 0

@@ -136,6 +136,7 @@ module apb_tb;
     .slot_valid    (slot_valid),
     .slot_pending  (slot_pending),
     .kl_busy       (1'b0),
+    .idle          (1'b1),
     .tlp_sent      (1'b0),
     .credit_limit  (credit_limit)
   );
@@ -260,7 +261,7 @@ module apb_tb;
   function automatic logic [31:0] model_read(input logic [11:0] addr);
     case (addr[11:2])
       10'h000: return ID_VALUE;
-      10'h001: return {8'd0, slot_pending, slot_valid, 6'd0, 1'b0, 1'b1};
+      10'h001: return {8'd0, slot_pending, slot_valid, 5'd0, 1'b1, 1'b0, 1'b1};
       10'h004: return {22'd0, model_credit};
       default: return 32'd0;
     endcase

@@ -120,6 +120,7 @@ module front_tb;
   logic         err_framing;
   logic         err_tag_count;
   logic         halted;
+  logic         drained;
 
   idetx_tl_rx u_tl_rx (
     .clk                   (clk),
@@ -173,7 +174,9 @@ module front_tb;
     .err_slot              (err_slot),
     .err_framing           (err_framing),
     .err_tag_count         (err_tag_count),
-    .halted                (halted)
+    .halted                (halted),
+    .s2_last               (s2_last),
+    .drained               (drained)
   );
 
   idetx_tag_queue u_tag_queue (

@@ -21,6 +21,7 @@ module regs_tb;
   logic [7:0]  slot_valid = '0;
   logic [7:0]  slot_pending = '0;
   logic        kl_busy = 1'b0;
+  logic        status_idle = 1'b1;
   logic        tlp_sent = 1'b0;
   logic [9:0]  credit_limit;
 
@@ -51,6 +52,7 @@ module regs_tb;
     .slot_valid    (slot_valid),
     .slot_pending  (slot_pending),
     .kl_busy       (kl_busy),
+    .idle          (status_idle),
     .tlp_sent      (tlp_sent),
     .credit_limit  (credit_limit)
   );
@@ -71,7 +73,7 @@ module regs_tb;
   function automatic logic [31:0] model_read(input logic [11:0] addr);
     case (addr[11:2])
       10'h000: return ID_VALUE;
-      10'h001: return {8'd0, slot_pending, slot_valid, 6'd0, kl_busy, halted};
+      10'h001: return {8'd0, slot_pending, slot_valid, 5'd0, status_idle, kl_busy, halted};
       10'h002: return {28'd0, model_error};
       10'h003: return {16'd0, model_drops};
       10'h004: return {22'd0, model_credit};
@@ -219,6 +221,7 @@ module regs_tb;
       tlp_sent = ($urandom_range(0, 3) == 0);
       halted = ($urandom_range(0, 19) == 0) ? !halted : halted;
       kl_busy = ($urandom_range(0, 19) == 0) ? !kl_busy : kl_busy;
+      status_idle = ($urandom_range(0, 19) == 0) ? !status_idle : status_idle;
       if ($urandom_range(0, 99) == 0) begin
         slot_valid = $urandom;
         slot_pending = $urandom;

@@ -20,8 +20,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | release | commit | what it adds | how to build it | sign-off |
 | --- | --- | --- | --- | --- |
 | 1.2 | d78c884 | the block, signed off | `git checkout d78c884`, then `make signoff` from an empty `build/` | r23, SIGNOFF PASS |
-| 1.3 | 0283dee (stage inputs of c4bbae4) | spare-cell groups in the base, for later metal-only changes | `make signoff-release-1.3` from an empty `build/` (this commit's base stages are those of c4bbae4) | r24, SIGNOFF PASS |
-| 1.4 | this commit (change stage inputs of 1ea0fb2) | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | `make signoff-release-1.4` from an empty `build/`; `make signoff` builds and signs off 1.3 and 1.4 | 23e on r24's base, SIGNOFF PASS; again r25 on a base rebuilt from empty, SIGNOFF PASS |
+| 1.3 | 0283dee (stage inputs of c4bbae4) | spare-cell groups in the base, for later metal-only changes | `git checkout 3a18122`, then `make signoff-release-1.3` from an empty `build/` | r24, SIGNOFF PASS |
+| 1.4 | 3a18122 (change stage inputs of 1ea0fb2) | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | `git checkout 3a18122`, then `make signoff-release-1.4` from an empty `build/` | 23e on r24's base, SIGNOFF PASS; again r25 on a base rebuilt from empty, SIGNOFF PASS |
+
+Sign-off of these commits now ends with a `lock` failure on `tb/` alone, since the locked testbench is
+that of release 2.0 (release 1.4's testbench, folded into main). Their sign-off records stand.
 
 ## Release 1.4
 
