@@ -354,6 +354,7 @@ module idetx #(
   idetx_sram_256x128 u_hpt_even (
     .clk   (clk),
     .ce    (hpt_rd_even | kl_wr_even),
+    .test_enable (scan_en),
     .we    (kl_wr_even),
     .addr  (kl_wr_even ? kl_addr : hpt_addr_even),
     .wdata (kl_data),
@@ -363,6 +364,7 @@ module idetx #(
   idetx_sram_256x128 u_hpt_odd (
     .clk   (clk),
     .ce    (hpt_rd_odd | kl_wr_odd),
+    .test_enable (scan_en),
     .we    (kl_wr_odd),
     .addr  (kl_wr_odd ? kl_addr : hpt_addr_odd),
     .wdata (kl_data),

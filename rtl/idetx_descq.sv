@@ -110,6 +110,7 @@ module idetx_descq (
   idetx_sram_256x64 u_dq (
     .clk   (clk),
     .ce    (row_write || fetch),
+    .test_enable (scan_en),
     .we    (row_write),
     .addr  (row_write ? written_rows[7:0] : fetch_row[7:0]),
     .wdata ({odd_word, even_word}),

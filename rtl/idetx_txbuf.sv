@@ -278,6 +278,7 @@ module idetx_txbuf #(
   idetx_sram_256x128 u_txb0 (
     .clk   (clk),
     .ce    (macro_ce[0]),
+    .test_enable (scan_en),
     .we    (macro_we[0]),
     .addr  (macro_addr[0]),
     .wdata (macro_wdata[0]),
@@ -287,6 +288,7 @@ module idetx_txbuf #(
   idetx_sram_256x128 u_txb1 (
     .clk   (clk),
     .ce    (macro_ce[1]),
+    .test_enable (scan_en),
     .we    (macro_we[1]),
     .addr  (macro_addr[1]),
     .wdata (macro_wdata[1]),
@@ -296,6 +298,7 @@ module idetx_txbuf #(
   idetx_sram_256x128 u_txb2 (
     .clk   (clk),
     .ce    (macro_ce[2]),
+    .test_enable (scan_en),
     .we    (macro_we[2]),
     .addr  (macro_addr[2]),
     .wdata (macro_wdata[2]),
@@ -305,6 +308,7 @@ module idetx_txbuf #(
   idetx_sram_256x128 u_txb3 (
     .clk   (clk),
     .ce    (macro_ce[3]),
+    .test_enable (scan_en),
     .we    (macro_we[3]),
     .addr  (macro_addr[3]),
     .wdata (macro_wdata[3]),
