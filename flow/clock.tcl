@@ -16,14 +16,20 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 repair_design
 
-# take the SRAM clock pins off the tree
+# take the SRAM clock gates off the tree
 # The tree builder gives macros a tree of their own, clocked well ahead of the
-# flops. They are hung on the register tree once it is built.
-set macro_clocks {}
+# flops. Each macro's clock comes from a gate of its own, which is hung on the
+# register tree once it is built.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend macro_clocks [list $pin [$pin getNet]]
+    set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+      error "clock: [$inst getName] is not clocked by a clock gate"
+    }
+    set gate [$gate getInst]
+    set pin [$gate findITerm CLK]
+    lappend macro_gates [list $inst $gate [$pin getNet]]
     $pin disconnect
   }
 }
@@ -39,9 +45,9 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -macro_clustering_size 30 -macro_clustering_max_diameter 50 -repair_clock_nets \
   -apply_ndr none
 
-# hang each SRAM beside the nearest leaf of the register tree
-# A buffer driven from the leaf's own input gives the macro the registers'
-# clock arrival.
+# hang each SRAM's clock gate beside the nearest leaf of the register tree
+# Driven from the leaf's own input, the gate stands where a leaf buffer would,
+# so the macro gets the registers' clock arrival.
 proc register_leaves {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -62,8 +68,9 @@ proc register_leaves {net} {
   }
   return $leaves
 }
-foreach entry $macro_clocks {
-  lassign $entry pin root
+foreach entry $macro_gates {
+  lassign $entry macro gate root
+  set pin [$macro findITerm clk]
   set leaves [lsort -unique [register_leaves $root]]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best {}
@@ -76,16 +83,11 @@ foreach entry $macro_clocks {
   }
   set leaf [lindex $best 1]
   set leaf_input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
-  set macro_name [[$pin getInst] getName]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "clkbuf_macro_[string map {. _} $macro_name]"]
-  set net [odb::dbNet_create $block "clk_macro_[string map {. _} $macro_name]"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$leaf_input getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "clock: %s beside %s, %.1f um away" $macro_name [$leaf getName] \
+  [$gate findITerm CLK] connect [$leaf_input getNet]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "clock: %s gated beside %s, %.1f um away" [$macro getName] [$leaf getName] \
     [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
 }
 
@@ -105,6 +107,42 @@ read_mode func
 estimate_parasitics -placement
 report_clock_figures $stage
 report_corners $stage
+
+# take registers and clock gates to LVT where their paths need it
+# Flops and clock gates are RVT from synthesis, which leaks about a sixth of
+# LVT. A register or gate that starts or ends a path within the margin at SS
+# goes to LVT, which gains about 10 ps of clock-to-output or setup (15 ps at a
+# gate's enable). The tree's own buffers stay LVT (clock_buffer above).
+proc choose_register_vt {margin rounds} {
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set names [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200000 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      dict set names [get_full_name [[$path_end pin] instance]] 1
+      set start [lindex [[$path_end path] pins] 0]
+      if {![$start is_top_level_port]} {
+        dict set names [get_full_name [$start instance]] 1
+      }
+    }
+    set swapped 0
+    foreach name [dict keys $names] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^((SDFH|ICG).*_ASAP7_75t_)R$} $master -> base]} continue
+      replace_cell $cell [lindex [get_lib_cells */${base}L] 0]
+      incr swapped
+    }
+    incr total $swapped
+    puts [format "clock: vt round %d, %d registers and gates within %d ps, %d to LVT, setup WNS %.1f ps" \
+      $round [dict size $names] $margin $swapped [sta::worst_slack -corner slow -max]]
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $total
+}
+choose_register_vt 30 3
 
 # repair setup, then hold, at both corners
 # A hold margin of 15 ps here ran into repair's buffer limit (16,011 hold

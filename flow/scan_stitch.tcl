@@ -52,16 +52,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# take the clock gates to LVT
-# Their enables are the tightest setup paths after the tree, and the ECO
-# cannot swap a cell that drives a clock net. The LVT gate needs about 15 ps
-# less enable setup at SS (57 against 41 ps at the smallest slews).
-foreach gate $gates {
-  set lvt [[ord::get_db] findMaster [regsub {_R$} [[$gate getMaster] getName] _L]]
-  if {$lvt ne "NULL"} {
-    $gate swapMaster $lvt
-  }
-}
 set clones 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]

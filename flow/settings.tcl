@@ -18,8 +18,9 @@ if {[info exists ::env(THREADS)]} {
   set threads $::env(THREADS)
 }
 
-# threshold voltages, the first gives flops and clock buffers
-set vt_flavors {L R}
+# threshold voltages, the first gives flops and clock gates
+# The clock stage takes to LVT the registers and gates whose paths need it.
+set vt_flavors {R L}
 
 # Liberty per corner and flavor
 proc kit_libs {corner} {
