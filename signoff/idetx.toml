@@ -36,3 +36,13 @@ built = "build/flow/handoff/idetx_shift_TT.lib"
 [[rebuilt]]
 committed = "views/idetx_shift_FF.lib"
 built = "build/flow/handoff/idetx_shift_FF.lib"
+
+# Release 2.0 power targets at SS on the sustained workload, against release
+# 1.4's sign-off (73.74 mW, of which 1.686 mW leakage)
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.517
