@@ -132,6 +132,39 @@ module back_tb;
   int  failed = 0;
   bit  bad_reference = 1'b0;
 
+  // macro clocks of u_txb0 to u_txb3 and u_dq
+  logic [4:0] macro_ce;
+  logic [4:0] macro_clock;
+  logic [4:0] macro_ce_edge = '0;
+  int         macro_edges [5] = '{default: 0};
+  longint     macro_edge_total [5] = '{default: 0};
+  longint     clock_total = 0;
+
+  assign macro_ce = {u_descq.u_dq.ce, u_txbuf.u_txb3.ce, u_txbuf.u_txb2.ce, u_txbuf.u_txb1.ce, u_txbuf.u_txb0.ce};
+  assign macro_clock = {u_descq.u_dq.macro_clk, u_txbuf.u_txb3.macro_clk, u_txbuf.u_txb2.macro_clk,
+                        u_txbuf.u_txb1.macro_clk, u_txbuf.u_txb0.macro_clk};
+
+  for (genvar m = 0; m < 5; m++) begin : g_macro_clock
+    always @(posedge macro_clock[m]) begin
+      macro_edges[m]++;
+    end
+  end
+
+  always @(posedge clk) begin
+    macro_ce_edge <= macro_ce;
+  end
+
+  // Check one macro clock edge in each cycle with an access and none in the others
+  always @(negedge clk) begin
+    for (int m = 0; m < 5; m++) begin
+      check(macro_edges[m] == int'(macro_ce_edge[m]),
+            $sformatf("macro %0d clock: %0d edges in a cycle with chip enable %b", m, macro_edges[m], macro_ce_edge[m]));
+      macro_edge_total[m] += longint'(macro_edges[m]);
+      macro_edges[m] = 0;
+    end
+    clock_total++;
+  end
+
   task automatic check(input bit condition, input string what);
     if (condition) begin
       passed++;
@@ -566,6 +599,9 @@ module back_tb;
              exact_release, data_after_mac);
     $display("largest data queue %0d, MACs written at one edge %0d, release queue %0d, descriptors held %0d",
              max_data_queue, max_mac_queue, max_release_queue, max_descriptors);
+    $display("macro clock edges in %0d cycles: u_txb0 %0d, u_txb1 %0d, u_txb2 %0d, u_txb3 %0d, u_dq %0d",
+             clock_total, macro_edge_total[0], macro_edge_total[1], macro_edge_total[2], macro_edge_total[3],
+             macro_edge_total[4]);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "back end bench failed");

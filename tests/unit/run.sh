@@ -74,7 +74,9 @@ bench() {
 # Infrastructure
 bench passthru_tb rtl/idetx_passthru.sv
 bench reset_sync_tb rtl/idetx_reset_sync.sv rtl/idetx_sync.sv
-bench sram_tb rtl/idetx_sram_256x128.sv rtl/idetx_sram_256x64.sv
+lint idetx_sram_256x128 tests/unit/fakeram_256x128.sv tests/unit/clock_gate_model.sv
+lint idetx_sram_256x64 tests/unit/fakeram_256x64.sv tests/unit/clock_gate_model.sv
+bench sram_tb rtl/idetx_sram_256x128.sv rtl/idetx_sram_256x64.sv rtl/idetx_clock_gate.sv
 bench clock_gate_tb rtl/idetx_clock_gate.sv
 bench regs_tb rtl/idetx_regs.sv rtl/idetx_clock_gate.sv
 bench apb_tb rtl/idetx_apb.sv rtl/idetx_regs.sv rtl/idetx_sync.sv rtl/idetx_reset_sync.sv rtl/idetx_clock_gate.sv
