@@ -1,6 +1,6 @@
 #!/bin/bash
 # Proofs: each task listed at the end is run with SymbiYosys under build/formal/.
-# Usage: tests/formal/run.sh [task ...]   (default: every task listed below)
+# Usage: tests/formal/run.sh [proof or proof_task ...]   (default: every one listed below)
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -16,28 +16,70 @@ if ! command -v sby > /dev/null; then
   exit 1
 fi
 
-# Run one proof and read its status; anything but PASS fails, an undecided proof included
-prove() {
-  local name=$1
-  local limit=$2
-  [ "$asked" = "  " ] || [[ "$asked" == *" $name "* ]] || return 0
+# Run one proof, or one task of it, and read its status
+# A proof passes only on PASS, so an undecided proof fails. A fault check (expect FAIL)
+# passes only when the proof finds a counterexample to the assertion that it names.
+check() {
+  local expect=$1
+  local name=$2
+  local limit=$3
+  local task=${4:-}
+  local assertion=${5:-}
+  local run=$name${task:+_$task}
+  [ "$asked" = "  " ] || [[ "$asked" == *" $name "* ]] || [[ "$asked" == *" $run "* ]] || return 0
   ran=$((ran + 1))
-  echo "formal: prove $name (limit ${limit} s)"
-  timeout "$limit" sby -f -d "$out/$name" "$name.sby" > "$out/$name.log" 2>&1
+  echo "formal: $run, expect $expect (limit ${limit} s)"
+  local start=$SECONDS
+  timeout "$limit" sby -f -d "$out/$run" "$name.sby" $task > "$out/$run.log" 2>&1
   local status=$?
   local verdict
-  verdict=$(cat "$out/$name/status" 2>/dev/null | awk '{print $1}')
-  grep -E "summary: +(engine|successful|failed|counterexample|reached)" "$out/$name.log" | sed 's/^SBY *[0-9:]* \[[^]]*\] /  /'
-  if [ $status -ne 0 ] || [ "$verdict" != "PASS" ]; then
-    echo "formal: $name FAILED (${verdict:-no status}, exit $status, log $out/$name.log)"
+  verdict=$(cat "$out/$run/status" 2>/dev/null | awk '{print $1}')
+  grep -E "summary: +(engine|successful|failed|counterexample|reached)" "$out/$run.log" | sed 's/^SBY *[0-9:]* \[[^]]*\] /  /'
+  if [ "$verdict" != "$expect" ] || { [ "$expect" = PASS ] && [ $status -ne 0 ]; } \
+      || { [ -n "$assertion" ] && ! grep -q "failed assertion .*$assertion" "$out/$run.log"; }; then
+    echo "formal: $run FAILED (${verdict:-no status}, exit $status, $((SECONDS - start)) s, log $out/$run.log)"
     failures=$((failures + 1))
   else
-    echo "formal: $name PASS"
+    echo "formal: $run $verdict as expected ($((SECONDS - start)) s)"
   fi
+}
+
+prove() {
+  check PASS "$@"
 }
 
 # Transmit buffer macro access
 prove txbuf_access 300
+
+# Release 2.0's SRAM clock gates against release 1.4, wrappers and units with their macros
+prove sram_256x128_equiv 120 release
+prove sram_256x64_equiv 120 release
+prove descq_equiv 300 release
+prove txbuf_equiv 900 release
+
+# The same proofs on a gate that stays open (a mutant that changes no output), and on a
+# gate that drops every write to row 0 (a fault that each proof must find)
+mutants=$out/mutants
+mkdir -p "$mutants/gate_open" "$mutants/drop_access"
+for width in 128 64; do
+  wrapper=$root/rtl/idetx_sram_256x$width.sv
+  sed "s/assign gate_enable = ce;/assign gate_enable = 1'b1;/" "$wrapper" > "$mutants/gate_open/idetx_sram_256x$width.sv"
+  sed "s/assign gate_enable = ce;/assign gate_enable = ce \&\& !(we \&\& addr == 8'd0);/" "$wrapper" \
+    > "$mutants/drop_access/idetx_sram_256x$width.sv"
+  if cmp -s "$wrapper" "$mutants/gate_open/idetx_sram_256x$width.sv" \
+      || cmp -s "$wrapper" "$mutants/drop_access/idetx_sram_256x$width.sv"; then
+    echo "formal: the gate enable of idetx_sram_256x$width is no longer 'assign gate_enable = ce;', mutants not made"
+    failures=$((failures + 1))
+  fi
+done
+prove sram_256x128_equiv 120 gate_open
+prove sram_256x64_equiv 120 gate_open
+prove descq_equiv 300 gate_open
+prove txbuf_equiv 900 gate_open
+check FAIL sram_256x128_equiv 120 drop_access same_access
+check FAIL sram_256x64_equiv 120 drop_access same_access
+check FAIL descq_equiv 300 drop_access same_access
+check FAIL txbuf_equiv 300 drop_access same_access
 
 # S1 beat stream from the header parse, then crossbar group 6 under that stream
 prove s1_stream 600
