@@ -9,7 +9,7 @@ module fakeram_256x128 (
   input  logic         ce_in
 );
 
-  (* anyseq *) logic [127:0] value;
+  (* anyseq *) wire [127:0] value;
 
   assign rd_out = value;
 

@@ -30,6 +30,7 @@ check() {
   ran=$((ran + 1))
   echo "formal: $run, expect $expect (limit ${limit} s)"
   local start=$SECONDS
+  rm -rf "${out:?}/$run"
   timeout "$limit" sby -f -d "$out/$run" "$name.sby" $task > "$out/$run.log" 2>&1
   local status=$?
   local verdict
@@ -39,6 +40,7 @@ check() {
       || { [ -n "$assertion" ] && ! grep -q "failed assertion .*$assertion" "$out/$run.log"; }; then
     echo "formal: $run FAILED (${verdict:-no status}, exit $status, $((SECONDS - start)) s, log $out/$run.log)"
     failures=$((failures + 1))
+    return 1
   else
     echo "formal: $run $verdict as expected ($((SECONDS - start)) s)"
   fi
@@ -48,6 +50,26 @@ prove() {
   check PASS "$@"
 }
 
+# Start a check in the background, and later wait for it and print its lines
+spawned=()
+spawn() {
+  local run=$2${4:+_$4}
+  check "$@" > "$out/$run.summary" 2>&1 &
+  spawned+=("$!:$run")
+}
+
+collect() {
+  local entry
+  for entry in "${spawned[@]}"; do
+    wait "${entry%%:*}" || failures=$((failures + 1))
+    if [ -s "$out/${entry#*:}.summary" ]; then
+      ran=$((ran + 1))
+      cat "$out/${entry#*:}.summary"
+    fi
+  done
+  spawned=()
+}
+
 # Transmit buffer macro access
 prove txbuf_access 300
 
@@ -55,7 +77,6 @@ prove txbuf_access 300
 prove sram_256x128_equiv 120 release
 prove sram_256x64_equiv 120 release
 prove descq_equiv 300 release
-prove txbuf_equiv 900 release
 
 # The same proofs on a gate that stays open (a mutant that changes no output), and on a
 # gate that drops every write to row 0 (a fault that each proof must find)
@@ -75,7 +96,11 @@ done
 prove sram_256x128_equiv 120 gate_open
 prove sram_256x64_equiv 120 gate_open
 prove descq_equiv 300 gate_open
-prove txbuf_equiv 900 gate_open
+
+# Run the two transmit buffer proofs side by side, two solver processes each
+spawn PASS txbuf_equiv 900 release
+spawn PASS txbuf_equiv 900 gate_open
+collect
 check FAIL sram_256x128_equiv 120 drop_access same_access
 check FAIL sram_256x64_equiv 120 drop_access same_access
 check FAIL descq_equiv 300 drop_access same_access
