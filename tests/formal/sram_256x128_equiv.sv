@@ -11,9 +11,11 @@
 // sees the gated clock's edges as the latch and the AND gate make them.
 //
 // u_hpt_even and u_hpt_odd are such wrappers, and the top level only connects their
-// test_enable. The top therefore behaves as in release 1.4 wherever release 1.4 is
-// defined, given that it uses the H-power read data only in the cycle after its read.
-// That last point is shown by the bench and the four-state run, not by a proof.
+// test_enable. Their read data goes only to the S4 registers of the GHASH lanes, which
+// load while pair_valid is high. pair_valid is the crossbar's produce of the edge before,
+// which is also both tables' read enable, so the lanes take read data only in the cycle
+// after a read, where this proof shows it equal. The top therefore keeps release 1.4's
+// outputs. That step is read from the RTL, not proved.
 
 module sram_256x128_equiv (
   input logic         clk,

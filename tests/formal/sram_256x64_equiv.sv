@@ -9,11 +9,6 @@
 // use, so it is not compared. The gate is the latch model of the unit benches, and
 // multiclock turns every flop and latch into logic on the solver's step, so the macro
 // sees the gated clock's edges as the latch and the AND gate make them.
-//
-// u_hpt_even and u_hpt_odd are such wrappers, and the top level only connects their
-// test_enable. The top therefore behaves as in release 1.4 wherever release 1.4 is
-// defined, given that it uses the H-power read data only in the cycle after its read.
-// That last point is shown by the bench and the four-state run, not by a proof.
 
 module sram_256x64_equiv (
   input logic         clk,
