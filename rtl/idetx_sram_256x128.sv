@@ -33,8 +33,10 @@ module idetx_sram_256x128 (
   );
 
   // the gate is open at every access
+  // Case compares let an unknown chip enable pass, as it is before the core reset
+  // reaches the units, so the four-state run reports only a definite access.
   always @(posedge clk) begin
-    assert (!ce || gate_enable);
+    assert (ce !== 1'b1 || gate_enable === 1'b1);
   end
 
 endmodule
