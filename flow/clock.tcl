@@ -116,26 +116,28 @@ report_corners $stage
 proc choose_register_vt {margin rounds} {
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set names [dict create]
+    set insts [dict create]
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200000 \
                         -endpoint_path_count 1 -slack_max $margin] {
-      dict set names [get_full_name [[$path_end pin] instance]] 1
+      if {![[$path_end pin] is_top_level_port]} {
+        set end_inst [[$path_end pin] instance]
+        dict set insts [get_full_name $end_inst] $end_inst
+      }
       set start [lindex [[$path_end path] pins] 0]
       if {![$start is_top_level_port]} {
-        dict set names [get_full_name [$start instance]] 1
+        dict set insts [get_full_name [$start instance]] [$start instance]
       }
     }
     set swapped 0
-    foreach name [dict keys $names] {
-      set cell [get_cells $name]
-      set master [get_property $cell ref_name]
+    foreach inst [dict values $insts] {
+      set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
       if {![regexp {^((SDFH|ICG).*_ASAP7_75t_)R$} $master -> base]} continue
-      replace_cell $cell [lindex [get_lib_cells */${base}L] 0]
+      replace_cell $inst [lindex [get_lib_cells */${base}L] 0]
       incr swapped
     }
     incr total $swapped
     puts [format "clock: vt round %d, %d registers and gates within %d ps, %d to LVT, setup WNS %.1f ps" \
-      $round [dict size $names] $margin $swapped [sta::worst_slack -corner slow -max]]
+      $round [dict size $insts] $margin $swapped [sta::worst_slack -corner slow -max]]
     if {$swapped == 0} {
       break
     }
@@ -143,6 +145,7 @@ proc choose_register_vt {margin rounds} {
   return $total
 }
 choose_register_vt 30 3
+estimate_parasitics -placement
 
 # repair setup, then hold, at both corners
 # A hold margin of 15 ps here ran into repair's buffer limit (16,011 hold

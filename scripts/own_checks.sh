@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Own checks on the final layout
-# Usage: scripts/own_checks.sh   (OWN_DB, OWN_NETLIST, OWN_GRT_REPORT, OWN_DESIGN (design file of the
+# Usage: scripts/own_checks.sh   (OWN_DB, OWN_NETLIST, OWN_GRT_REPORT, OWN_SPEF (the SRAM path check), OWN_DESIGN (design file of the
 #        four-state run) and the SPEF variables of check_clock.tcl choose other inputs, OWN_OUT the
 #        folder of the logs, SPARE_MODE=eco judges a database whose spares an ECO has taken)
 set -uo pipefail
@@ -38,6 +38,8 @@ run hold_buffers env CHECK_DB="$database" "${openroad_command[@]}" scripts/check
 run overflow env -u CHECK_DB CHECK_GRT_REPORT="$grt_report" "${openroad_command[@]}" scripts/check_overflow.tcl
 run utilization env CHECK_DB="$database" "${openroad_command[@]}" scripts/check_utilization.tcl
 run clock env CHECK_DB="$database" "${openroad_command[@]}" scripts/check_clock.tcl
+run macro_paths env CHECK_DB="$database" CHECK_SPEF="${OWN_SPEF:-build/flow/eco/idetx.spef}" \
+  "${openroad_command[@]}" scripts/check_macro_paths.tcl
 run spares env CHECK_DB="$database" "${openroad_command[@]}" scripts/check_spares.tcl
 run four_state env FOUR_STATE_DESIGN="${OWN_DESIGN:-design.json}" FOUR_STATE_OUT="$out/four_state" \
   scripts/four_state.sh
