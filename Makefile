@@ -25,11 +25,13 @@ GROUTE_INPUTS := $(FLOW_DIR)/clock/$(DESIGN).odb flow/settings.tcl flow/setup.tc
   flow/global_route.tcl flow/spares.tcl constraints/func.sdc
 ROUTE_INPUTS := $(FLOW_DIR)/groute/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/route.tcl \
   constraints/func.sdc
-ECO_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/eco.tcl flow/eco_vt.tcl \
+RECOVER_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl \
+  flow/vt_recover.tcl flow/eco_vt.tcl constraints/func.sdc
+ECO_INPUTS := $(FLOW_DIR)/recover/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/eco.tcl flow/eco_vt.tcl \
   constraints/func.sdc
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/final.tcl flow/stream_gds.py
 
-.PHONY: ir-estimate own-checks gate-sim synth floorplan place scan clock groute route eco final handoff-views handoff \
+.PHONY: ir-estimate own-checks gate-sim synth floorplan place scan clock groute route recover eco final handoff-views handoff \
   check-views check-views-faults check-spares-faults views images check-floorplan early test bench ci signoff \
 
 
@@ -59,9 +61,15 @@ route: groute
 	@THREADS=$(ROUTE_THREADS) flow/stage.sh route $(FLOW_DIR)/route/$(DESIGN).odb "$(ROUTE_INPUTS)" \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl
 
-# timing ECO on the routed database (passes it through when timing is met)
+# LVT cells to RVT while the ECO's margins hold
+RECOVER_THREADS ?= 8
+recover: route
+	@THREADS=$(RECOVER_THREADS) flow/stage.sh recover $(FLOW_DIR)/recover/$(DESIGN).odb "$(RECOVER_INPUTS)" \
+	  openroad -exit -no_init -threads $(RECOVER_THREADS) flow/vt_recover.tcl
+
+# timing ECO on the recovered database (passes it through when timing is met)
 ECO_THREADS ?= 14
-eco: route
+eco: recover
 	@THREADS=$(ECO_THREADS) flow/stage.sh eco $(FLOW_DIR)/eco/$(DESIGN).odb "$(ECO_INPUTS)" \
 	  openroad -exit -no_init -threads $(ECO_THREADS) flow/eco.tcl
 

@@ -1,11 +1,14 @@
 # Timing ECO on the routed database of idetx
-# Reads the routed database with the route stage's extracted wires and repairs
-# slew, setup and hold by threshold-voltage swaps alone (flow/eco_vt.tcl): LVT and
+# Reads the recovered database with its extracted wires and repairs slew,
+# setup and hold by threshold-voltage swaps alone (flow/eco_vt.tcl): LVT and
 # RVT cells of one name share outline, pins and blockages, so no cell moves
 # and no wire changes, the clock nets included. The swaps are listed in
-# build/flow/eco/vt_swaps.txt. With no miss within the margins, the routed
-# database passes through unchanged, so the stage can run again on its own
-# output.
+# build/flow/eco/vt_swaps.txt. With no miss within the margins, the database
+# passes through unchanged, so the stage can run again on its own output.
+#
+# The recover stage has already repaired to these margins and moved cells to
+# RVT only where they hold, so a cell that goes to LVT here is one that the
+# recovery took too far: the stage then stops.
 #
 # Earlier repairs that placed new cells and routed again lost more than they
 # gained: a full reroute after repair_timing took setup at SS from -15.8 to
@@ -20,31 +23,20 @@ source flow/eco_vt.tcl
 set stage eco
 file mkdir $build_dir/$stage
 
-# margins on the route stage's extraction, in ps
-# Run r18's sign-off slack equalled the route stage's to 0.1 ps at SS and FF;
-# the margins cover the typical corner, which the flow does not load, and the
-# small change of pin capacitance between flavors.
-# Run r21 ended 0.4 ps inside the hold margin at FF, so each margin keeps a
-# few ps over the 8 ps of setup, 4 ps of hold and 10 ps of slew that sign-off
-# should show.
-set eco_setup_margin 10
-set eco_hold_margin 6
-# Sign-off found a slew of 320.5 ps against 320 at FF on a scan-enable pin of
-# a clock gate, after an ECO that judged timing alone (run r20).
-set eco_slew_margin 15
-
-load_design $build_dir/route/$design.odb
+load_design $build_dir/recover/$design.odb
 set ::clock_tree_built 1
 read_mode func
 set_parasitics
 set_cell_limits
-# The route stage wrote this SPEF from the same database. The database is
+# The recover stage wrote this SPEF from the same wires. The database is
 # written below without any extraction in this session, which drops the
 # router's patches (written after one, 16 M2 shapes were missing from the GDS
 # and sign-off's lvs failed).
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route/$design.spef
+  read_spef -corner $corner $build_dir/recover/$design.spef
 }
+report_vt_figures $stage input
+report_leakage $stage input
 puts [format "eco: before, setup WNS slow %.1f ps, hold WNS slow %.1f, fast %.1f ps" \
   [vt_worst slow max] [vt_worst slow min] [vt_worst fast min]]
 
@@ -55,5 +47,9 @@ set to_rvt [vt_repair_hold $eco_hold_margin $eco_setup_margin 4]
 vt_write_swaps $build_dir/$stage/vt_swaps.txt
 puts [format "eco: %d cells to LVT, %d to RVT; setup WNS slow %.1f ps, hold WNS slow %.1f, fast %.1f ps" \
   $to_lvt $to_rvt [vt_worst slow max] [vt_worst slow min] [vt_worst fast min]]
+report_leakage $stage output
+if {$to_lvt > 0} {
+  error "eco: $to_lvt cells went to LVT on the recovered database (build/flow/eco/vt_swaps.txt)"
+}
 
 write_routed $stage

@@ -8,6 +8,19 @@
 # allows it. A driver whose load pins come near the slew limit goes from RVT
 # to LVT as well.
 
+# repair margins of the final ECO on the route stage's extraction, in ps
+# Run r18's sign-off slack equalled the route stage's to 0.1 ps at SS and FF;
+# the margins cover the typical corner, which the flow does not load, and the
+# small change of pin capacitance between flavors.
+# Run r21 ended 0.4 ps inside the hold margin at FF, so each margin keeps a
+# few ps over the 8 ps of setup, 4 ps of hold and 10 ps of slew that sign-off
+# should show.
+set eco_setup_margin 10
+set eco_hold_margin 6
+# Sign-off found a slew of 320.5 ps against 320 at FF on a scan-enable pin of
+# a clock gate, after an ECO that judged timing alone (run r20).
+set eco_slew_margin 15
+
 # the cell of the other flavor, or "" where there is none
 proc vt_twin {master to} {
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base from]} {
@@ -17,10 +30,24 @@ proc vt_twin {master to} {
     return ""
   }
   set twin ${base}_ASAP7_75t_$to
-  if {[get_lib_cells -quiet */$twin] eq ""} {
+  if {[get_lib_cells -quiet */$twin] eq "" || [vt_barred $twin]} {
     return ""
   }
   return $twin
+}
+
+# a cell that the dont-use list bars by its flavor (the RVT XOR2, XNOR2 and
+# HAxp5, whose fast-corner arcs differ from the slow ones)
+# Entries without a flavor keep cells out of mapping and repair by size or
+# kind, which a swap does not change, so the scan flops and clock gates swap.
+proc vt_barred {master} {
+  global dont_use
+  foreach pattern $dont_use {
+    if {[regexp {_(L|R|SL)$} $pattern] && [string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # instances are the timer's handles, which stay valid across swaps
@@ -48,6 +75,19 @@ proc vt_undo {} {
   lassign [lindex $::vt_swaps end] inst master twin
   replace_cell $inst [lindex [get_lib_cells */$master] 0]
   set ::vt_swaps [lrange $::vt_swaps 0 end-1]
+}
+
+# take back the swap of one instance, wherever it stands in the list
+proc vt_restore {inst} {
+  for {set index [expr {[llength $::vt_swaps] - 1}]} {$index >= 0} {incr index -1} {
+    lassign [lindex $::vt_swaps $index] swapped master twin
+    if {$swapped eq $inst} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      set ::vt_swaps [lreplace $::vt_swaps $index $index]
+      return 1
+    }
+  }
+  return 0
 }
 
 proc vt_is_sequential {inst} {
@@ -100,8 +140,15 @@ proc vt_path_insts {path_end} {
   return $insts
 }
 
+# worst slack in ps, from the worst path
+# sta::worst_slack read -1032.7 ps after some thousand swaps where the worst
+# path and the pin's own slack read +287.3, so the path is taken.
 proc vt_worst {corner kind} {
-  return [sta::worst_slack -corner $corner -$kind]
+  set worst [lindex [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack] 0]
+  if {$worst eq ""} {
+    return 1e9
+  }
+  return [expr {[$worst slack] * 1e12}]
 }
 
 # setup: RVT to LVT on every combinational cell of each path end within the
@@ -187,6 +234,46 @@ proc vt_repair_slew {margin} {
   puts [format "eco vt: slew, %d pins within %.0f ps of %.0f ps, %d drivers to LVT; then %d pins, worst %.1f ps at %s" \
     [llength $near] $margin $limit $swapped $after [lindex $worst 2] [lindex $worst 0]]
   return $swapped
+}
+
+# the pins whose slew comes within the margin of the limit, by name
+proc vt_slew_near {margin} {
+  set worst [lindex [vt_slew_report 0] 0]
+  if {$worst eq ""} {
+    error "eco vt: the max-slew report gave no pin"
+  }
+  set limit [lindex $worst 1]
+  set_max_transition [expr {$limit - $margin}] [current_design]
+  set near [lmap entry [vt_slew_report 1] {lindex $entry 0}]
+  set_max_transition $limit [current_design]
+  return $near
+}
+
+# the cells that the final ECO would move to LVT: drivers of pins near the
+# slew limit, and the combinational cells on path ends within the setup
+# margin at the slow corner
+proc vt_lvt_pending {setup_margin slew_margin} {
+  set pending [dict create]
+  foreach name [vt_slew_near $slew_margin] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$driver instance]
+      if {![vt_drives_clock $inst] && [vt_twin [[vt_master $inst] getName] L] ne ""
+          && ![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+        dict set pending [get_full_name $inst] slew
+      }
+    }
+  }
+  dict for {endpoint insts} [vt_path_ends max {slow} $setup_margin] {
+    foreach inst $insts {
+      if {![vt_is_sequential $inst] && ![vt_drives_clock $inst] && [vt_twin [[vt_master $inst] getName] L] ne ""
+          && ![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+        dict set pending [get_full_name $inst] setup
+      }
+    }
+  }
+  return $pending
 }
 
 # worst setup slack through an instance's output pins

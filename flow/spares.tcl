@@ -2,20 +2,22 @@
 
 # cell kinds of one group, by instance name
 # The kit has no 2:1 mux cell, so AO22x1 with one of the group's inverters
-# serves as one.
+# serves as one. Spares are RVT, which leaks a seventh of LVT at SS, except
+# the XOR2: the dont-use list bars the RVT XOR2 for its fast-corner arcs, and
+# a metal-only change cannot swap a flavor later.
 set spare_mix {
-  inv   INVx2_ASAP7_75t_L   2
-  nand2 NAND2x1_ASAP7_75t_L 2
-  nor2  NOR2x1_ASAP7_75t_L  2
-  aoi21 AOI21x1_ASAP7_75t_L 1
-  oai21 OAI21x1_ASAP7_75t_L 1
-  mux   AO22x1_ASAP7_75t_L  1
+  inv   INVx2_ASAP7_75t_R   2
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2  NOR2x1_ASAP7_75t_R  2
+  aoi21 AOI21x1_ASAP7_75t_R 1
+  oai21 OAI21x1_ASAP7_75t_R 1
+  mux   AO22x1_ASAP7_75t_R  1
   xor2  XOR2x1_ASAP7_75t_L  1
-  buf2  BUFx2_ASAP7_75t_L   1
-  buf4  BUFx4_ASAP7_75t_L   1
-  flop  SDFHx1_ASAP7_75t_L  1
+  buf2  BUFx2_ASAP7_75t_R   1
+  buf4  BUFx4_ASAP7_75t_R   1
+  flop  SDFHx1_ASAP7_75t_R  1
 }
-set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_R
 
 # spare cells as a share of the placed cell area, the counting bins, and the
 # largest distance in um from a logic cell to the nearest group
@@ -212,13 +214,14 @@ proc add_spare_groups {block} {
       for {set index 0} {$index < $count} {incr index} {
         set inst [spare_cell $block "spare_${group}_$kind$index" $master $site $tie_net]
         if {$kind eq "flop"} {
+          set flop_master $master
           [$inst findITerm SE] connect [nearest_scan_enable $scan_flops $site]
           [$inst findITerm CLK] connect $clk_net
         }
       }
     }
     if {$site in $pclk_sites} {
-      set inst [spare_cell $block "spare_${group}_pflop0" SDFHx1_ASAP7_75t_L $site $tie_net]
+      set inst [spare_cell $block "spare_${group}_pflop0" $flop_master $site $tie_net]
       [$inst findITerm SE] connect [nearest_scan_enable $scan_flops $site]
       [$inst findITerm CLK] connect $pclk_net
     }

@@ -65,7 +65,7 @@ foreach group [dict keys $groups] {
   }
   dict for {member inst} $members {
     set want [expr {$member eq "tielo" ? $spare_tie :
-                    [string match pflop* $member] ? "SDFHx1_ASAP7_75t_L" :
+                    [string match pflop* $member] ? [dict get $expected flop0] :
                     [dict exists $expected $member] ? [dict get $expected $member] : "unknown"}]
     if {[[$inst getMaster] getName] ne $want} {
       lappend wrong_master "[$inst getName] ([[$inst getMaster] getName], not $want)"

@@ -12,7 +12,8 @@ trap 'rm -rf "$work"' EXIT
 
 # fault name, item the check must fail, odb commands on the copy
 faults=(
-  "flavor|masters|[\$block findInst spare_0_nand20] swapMaster [[ord::get_db] findMaster NAND2x1_ASAP7_75t_R]"
+  "flavor|masters|[\$block findInst spare_0_nand20] swapMaster [[ord::get_db] findMaster NAND2x1_ASAP7_75t_L]"
+  "barred|masters|[\$block findInst spare_0_xor20] swapMaster [[ord::get_db] findMaster XOR2x1_ASAP7_75t_R]"
   "removed|mix|odb::dbInst_destroy [\$block findInst spare_0_xor20]"
   "untied|ties|[[\$block findInst spare_0_nor20] findITerm A] disconnect"
   "loaded|open_outputs|set net [odb::dbNet_create \$block planted]; [[\$block findInst spare_0_inv0] findITerm Y] connect \$net; [[\$block findInst spare_0_inv1] findITerm A] disconnect; [[\$block findInst spare_0_inv1] findITerm A] connect \$net"
