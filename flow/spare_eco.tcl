@@ -436,3 +436,85 @@ proc nets_box {nets margin} {
   return [list [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], $y1 - $margin)}] \
     [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}]]
 }
+
+# corners of a violation's box in um
+proc violation_box {violation} {
+  return [regexp -all -inline {[0-9]+(?:\.[0-9]+)?} [lindex $violation 2]]
+}
+
+# the router's rule check of a database in a box, in a session of its own
+# An empty grid keeps the database's gcell grid, else "x0 y0 step".
+proc rule_check {database box report grid} {
+  global threads
+  set ::env(ECO_DB) $database
+  set ::env(ECO_BOX) $box
+  set ::env(ECO_DRC) $report
+  set ::env(ECO_GRID) $grid
+  set log [file rootname $report].log
+  exec openroad -exit -no_init -threads $threads flow/spare_drc.tcl > $log 2>@1
+  puts [lindex [split [exec grep -E {^eco:} $log] \n] end]
+  return [violations $report]
+}
+
+# gcell grid whose check tiles lie half a tile off the database's
+# The router's check takes 7 by 7 gcells as a tile.
+proc moved_grid {} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  lassign [$grid getGridPatternX 0] x0 x_count x_step
+  lassign [$grid getGridPatternY 0] y0 y_count y_step
+  if {[$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1 || $x_step != $y_step} {
+    error "eco: the gcell grid is not one square pattern, so the check's tiles cannot be moved"
+  }
+  return [list [expr {$x0 + 7 * $x_step / 2}] [expr {$y0 + 7 * $y_step / 2}] $x_step]
+}
+
+# violations of the first list that the second reports too, by rule, layer and a touching box
+proc violations_in_both {first second} {
+  set both {}
+  foreach violation $first {
+    lassign $violation type layer
+    lassign [violation_box $violation] x1 y1 x2 y2
+    foreach other $second {
+      lassign $other other_type other_layer
+      if {$other_type ne $type || $other_layer ne $layer} continue
+      lassign [violation_box $other] a1 b1 a2 b2
+      if {$a1 <= $x2 && $a2 >= $x1 && $b1 <= $y2 && $b2 >= $y1} {
+        lappend both $violation
+        break
+      }
+    }
+  }
+  return $both
+}
+
+# violations that the change adds to the base in a box
+# The router's check reports false markers along lines 2 um outside the edges
+# of its tiles, where it cuts the shapes it reads (run record "Router check
+# markers of the base"). Each database is checked with the tiles of its gcell grid and
+# with tiles moved by half a tile, and only violations that both report count,
+# since a false marker moves with the tiles and a real one stays.
+proc added_violations {base change box prefix} {
+  set grids [list {} [moved_grid]]
+  foreach name {base change} database [list $base $change] {
+    set reports {}
+    foreach tiling {own moved} grid $grids {
+      lappend reports [rule_check $database $box ${prefix}_${name}_$tiling.rpt $grid]
+    }
+    set real [violations_in_both {*}$reports]
+    puts "eco: $name, [llength [lindex $reports 0]] and [llength [lindex $reports 1]] markers with own and moved tiles,\
+      [llength $real] in both"
+    set found($name) $real
+  }
+  set base_keys [dict create]
+  foreach violation $found(base) {
+    dict set base_keys $violation 1
+  }
+  set added {}
+  foreach violation $found(change) {
+    if {![dict exists $base_keys $violation]} {
+      lappend added $violation
+      puts "eco: new violation: $violation"
+    }
+  }
+  return $added
+}
