@@ -52,7 +52,7 @@ stage_hash() {
   local db=$build/flow/$stage/idetx.odb
   [[ -f $db ]] || return 1
   printf 'read_db %s\nwrite_def %s\n' "$db" "$work/$tag.def" > "$work/$tag.tcl"
-  openroad -exit -no_init "$work/$tag.tcl" > "$work/$tag.log" 2>&1 || return 1
+  openroad -exit -no_init -threads 1 "$work/$tag.tcl" > "$work/$tag.log" 2>&1 || return 1
   sha256sum "$work/$tag.def" | cut -d' ' -f1
 }
 
