@@ -14,7 +14,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SYNTH_INPUTS := $(RTL) flow/settings.tcl flow/synth.tcl
 FLOORPLAN_INPUTS := $(FLOW_DIR)/synth/$(DESIGN).v flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
   flow/scan.tcl flow/pins.tcl flow/pdn.tcl constraints/func.sdc
-PLACE_INPUTS := $(FLOW_DIR)/floorplan/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/place.tcl flow/checks.tcl \
+PLACE_INPUTS := $(FLOW_DIR)/floorplan/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/place.tcl flow/checks.tcl flow/figures.tcl \
   flow/pins.tcl flow/spares.tcl constraints/func.sdc
 SCAN_INPUTS := $(FLOW_DIR)/place/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/scan_stitch.tcl \
   constraints/func.sdc
@@ -29,7 +29,7 @@ RECOVER_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.t
   flow/vt_recover.tcl flow/eco_vt.tcl constraints/func.sdc
 ECO_INPUTS := $(FLOW_DIR)/recover/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/eco.tcl flow/eco_vt.tcl \
   constraints/func.sdc
-FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/final.tcl flow/stream_gds.py
+FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/figures.tcl flow/final.tcl flow/stream_gds.py
 
 .PHONY: ir-estimate own-checks gate-sim synth floorplan place scan clock groute route recover eco final handoff-views handoff \
   check-views check-views-faults check-spares-faults views images check-floorplan early test bench ci signoff \
@@ -154,14 +154,14 @@ bench:
 ci: test bench place check-floorplan early
 
 # the project's own checks that sign-off does not cover, each a make target
-SIGNOFF_CHECKS := check-floorplan own-checks check-views gate-sim
+SIGNOFF_CHECKS := check-floorplan own-checks check-views gate-sim power-report
 
 # every stage to GDS and the hand-off views, sign-off, then the project's checks
 # The checks run even when sign-off fails, and either failure fails the target.
 signoff: handoff-views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --keep-going $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) -j3 --keep-going $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 # SLVT share, hold buffers, overflow, utilization, clock, four-state and scan shift on the final layout
@@ -176,3 +176,22 @@ gate-sim: final
 	bash scripts/gate_cone.sh || status=1; \
 	bash scripts/gate_sim.sh $(GATE_NETLIST) || status=1; \
 	exit $$status
+
+# power at rest and leakage by kind on the final database
+POWER_DB ?= $(FLOW_DIR)/final/$(DESIGN).odb
+POWER_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN).v
+POWER_SPEF ?= $(FLOW_DIR)/eco/$(DESIGN).spef
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
+POWER_OUT ?= build/power
+export POWER_DB POWER_NETLIST POWER_SPEF POWER_SIGNOFF POWER_OUT
+.PHONY: power-report power-report-faults
+# The final stage is made first only when the report is taken on this build's database.
+power-report: $(if $(filter $(FLOW_DIR)/final/%,$(POWER_DB)),final)
+	scripts/power_report.sh
+
+# the power report's checks on planted faults, after power-report
+power-report-faults:
+	tests/power/faults.sh $(POWER_OUT)
+
+# metal-only changes on the spare cells of a built base (not part of the build)
+include flow/metal_eco.mk

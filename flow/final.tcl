@@ -1,9 +1,13 @@
 # Final views of idetx
 source flow/setup.tcl
+source flow/figures.tcl
 set stage final
 file mkdir $build_dir/$stage
 
 load_design $build_dir/eco/$design.odb
+
+# cells by kind and threshold voltage as released
+report_vt_figures $stage
 
 # database, DEF for the stream and netlist without taps and fill
 write_db $build_dir/$stage/$design.odb

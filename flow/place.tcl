@@ -1,5 +1,6 @@
 # Placement of idetx
 source flow/setup.tcl
+source flow/figures.tcl
 source flow/checks.tcl
 set stage place
 file mkdir $build_dir/$stage
@@ -69,5 +70,6 @@ global_connect
 check_supplies $stage
 check_macros $stage
 check_constrained $stage
+report_vt_figures $stage
 
 write_db $build_dir/$stage/$design.odb

@@ -37,7 +37,7 @@ if [[ ${#stages[@]} -eq 0 && -n $hashes_file ]]; then
   mapfile -t stages < <(awk '!/^#/ && NF == 2 {print $1}' "$hashes_file")
 fi
 if [[ ${#stages[@]} -eq 0 ]]; then
-  stages=(synth floorplan place scan clock groute route eco final)
+  stages=(synth floorplan place scan clock groute route recover eco final)
 fi
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
