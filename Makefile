@@ -13,9 +13,9 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # stage inputs, hashed by flow/stage.sh
 SYNTH_INPUTS := $(RTL) flow/settings.tcl flow/synth.tcl
 FLOORPLAN_INPUTS := $(FLOW_DIR)/synth/$(DESIGN).v flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
-  flow/scan.tcl flow/pins.tcl flow/pdn.tcl constraints/func.sdc
+  flow/scan.tcl flow/pins.tcl flow/pin_positions.txt flow/pdn.tcl constraints/func.sdc
 PLACE_INPUTS := $(FLOW_DIR)/floorplan/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/place.tcl flow/checks.tcl flow/figures.tcl \
-  flow/pins.tcl flow/spares.tcl constraints/func.sdc
+  flow/spares.tcl constraints/func.sdc
 SCAN_INPUTS := $(FLOW_DIR)/place/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/scan_stitch.tcl \
   constraints/func.sdc
 CLOCK_INPUTS := $(FLOW_DIR)/scan/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/figures.tcl flow/clock.tcl \

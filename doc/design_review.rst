@@ -5,7 +5,8 @@ Design review
 The plan of idetx was given, with the requirements, to reviewers who had no part in it. They worked
 concrete cases through it and reported only faults that they could show. The first review found the eight
 faults below, and a second review of the corrected plan found four more. A third review, of the plan for
-spare cells and a metal-only change, found five. Each fault was fixed in the specification, and each is
+spare cells and a metal-only change, found five, and a fourth, of the plan for power recovery, found
+five more. Each fault was fixed in the specification, and each is
 covered by a testbench run or a layout run.
 
 The testbench runs are named by their ``+test`` argument. The placement run is the first placement with
@@ -220,3 +221,61 @@ flow and the sign-off command's documentation. The plan was fixed as below befor
        rebuilt base matches them.
      - ``make signoff`` from an empty ``build/``, and the ECO stage's hash check seen failing on a changed
        base
+
+Fourth review: power recovery
+=============================
+
+The plan for release 2.0, which folds STATUS.IDLE into the RTL and recovers power on the same outline,
+was reviewed against the specification, the flow, the locked testbench and the sign-off command's
+documentation. The plan was fixed as below before any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - A target of 80% of release 1.4's power at rest cannot be met. Sign-off adds its stated 20 mW of
+       macro power whatever the macros do, and the kit charges every ungated macro 2.69 mW of clock-pin
+       power at 1 GHz (18.8 mW for seven), so about 40 mW does not fall at rest.
+     - high
+     - The SRAM clocks are gated by their access enables. Power at rest is measured with the macros'
+       Liberty power and without the stated figure, against a target of 40% of release 1.4's. Leakage
+       and workload power get goals of their own.
+     - ``make power-report`` on release 1.4's and release 2.0's final databases; the sign-off goals on
+       ``power_mw`` and ``leakage_power_mw``
+   * - R4-2
+     - A recovery stage that stops at sign-off's margins leaves paths between +8 and +10 ps. The final
+       ECO repairs to 10 ps of setup, 6 ps of hold and 15 ps of slew, and its setup repair takes the
+       path back to LVT, so it undoes more than the recovery did.
+     - high
+     - The recovery stage moves cells to RVT only while the ECO's own repair margins hold, and the ECO
+       stage stops with an error if it moves any cell to LVT.
+     - the ``eco`` stage after ``recover``; cells by threshold voltage and kind in each stage's report
+   * - R4-3
+     - ``equiv`` and ``rtl`` compare one commit's netlists with its own RTL, and the testbench is locked,
+       so an enable that drops a rare register update passes every check that the plan named.
+     - medium
+     - Each changed unit is proved equivalent to its release 1.4 version with the macro models, and each
+       new enable is asserted open whenever a register behind it loads.
+     - ``make test``: the proofs ``sram_256x128_equiv``, ``sram_256x64_equiv``, ``descq_equiv`` and
+       ``txbuf_equiv`` and their planted faults; the wrapper assertions; ``sram_tb`` and ``back_tb``
+   * - R4-4
+     - The lock compares ``tb/`` with release 2.0's testbench, so the commands for releases 1.2 to 1.4
+       end in a ``lock`` failure, and a leakage baseline taken from such a run would fail too.
+     - medium
+     - The release table says that sign-off of an older commit now fails ``lock`` on ``tb/`` alone and
+       that their records stand. The baselines come from a sign-off of release 1.4 taken before the lock
+       changed.
+     - the README's release table; the baseline figures in the closure report
+   * - R4-5
+     - A gate ahead of a unit's gates, enabled only while the unit holds work, is closed while the unit
+       is in reset, so the synchronous resets never act and the control registers keep their power-up
+       state.
+     - medium
+     - A new enable is "work, or the domain in reset", with ``scan_en`` as test enable.
+     - the resets run of the testbench, ``scripts/four_state.sh`` and scan shift through every chain

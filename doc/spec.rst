@@ -501,9 +501,9 @@ Drain status
 A TLP being sent when the core reset arrives stops without ``ll_eop`` (*idetx interface*, section Resets
 at the ports), and up to release 1.3 no register showed that the engine had drained. Software therefore
 could not tell when it was safe to reset the core, reload a slot or let the drive enter standby. Release
-1.4 adds STATUS.IDLE for this, as a metal-only change on the masks of release 1.3. The frozen RTL stays
-as it is and the change's RTL is a patch applied to a copy. The bit is built from state that the engine
-already holds, with a few gates that spare cells provide and no register of its own. Its edges are
+1.4 added STATUS.IDLE for this, as a metal-only change on the masks of release 1.3, and release 2.0
+carries the same logic in its RTL. The bit is built from state that the engine already holds, with a few
+gates and no register of its own. Its edges are
 specified in *idetx interface*, section IDLE.
 
 .. list-table::
@@ -630,6 +630,27 @@ Every register group that has an enable is clocked through ``idetx_clock_gate``,
 cell. This covers the stages S1 to S8, the lanes, the queues, the sequencer and the APB registers. The
 gate's test enable is ``scan_en``, so every gated clock runs during shift. The pass-through has no enable
 and is not gated.
+
+Each SRAM macro is clocked through a gate of its own in its wrapper, enabled by the macro's chip enable
+in that cycle, since the kit charges the macro's clock pin on every edge whether or not it is accessed
+(1.345 pJ, or 2.69 mW a macro at 1 GHz). A macro that is not accessed therefore holds its read data
+instead of driving it unknown, and no logic reads that data: the lanes load H-power read data only in the
+cycle after a table read, and the transmit buffer and the descriptor queue only in the cycle after their
+own reads. The gate stands in the register tree where a leaf buffer would stand, so the macro keeps the
+registers' clock arrival, and its enable must be set up at the gate, one gate delay ahead of the chip
+enable at the macro.
+
+Threshold voltages
+==================
+
+Flip-flops and clock gates are RVT, which leaks about a sixth of LVT at SS, and the clock stage of the
+flow takes to LVT only the registers and gates that start or end a path within 30 ps at SS after the tree
+is built. The tree's buffers stay LVT: the port budgets follow the tree's mean arrival, and a slower tree
+would move them and the port-register skew for a few microwatts. After routing, a recovery stage moves
+cells from LVT to RVT while the final ECO's own repair margins hold (10 ps of setup, 6 ps of hold and
+15 ps of slew), so that the ECO takes no cell back. The XOR2, XNOR2 and half-adder cells stay LVT, since
+the kit's RVT versions have other arcs in the fast Liberty than in the slow one and are on the flow's
+dont-use list. The scan flip-flops and the clock gates on that list are kept out of mapping only.
 
 Floorplan
 =========
@@ -886,7 +907,7 @@ of the nearest groups, and only the nets that it touches are routed again.
    :header-rows: 1
    :widths: 22 10 68
 
-   * - cell (LVT)
+   * - cell (RVT, ``XOR2x1`` LVT)
      - per group
      - use in a change
    * - ``INVx2``
@@ -914,8 +935,10 @@ of the nearest groups, and only the nets that it touches are routed again.
      - 1
      - ties every input of the group
 
-The spares are LVT, the flavor of the flops and the timing-critical cells, so that a change that lands on a
-tight path is not slower than the logic that it replaces. A group takes 1.6 um2. The flow adds the groups
+From release 2.0 the spares are RVT, like the flip-flops, except the XOR2, whose RVT version is on the
+flow's dont-use list. An RVT spare leaks about a quarter of its LVT twin at SS, and a metal-only change
+can never move it to another flavor. The cost is a gate 25 to 30% slower at SS in a later change, which
+the short local repairs that spares serve can take. Up to release 1.4 the spares were LVT. A group takes 1.6 um2. The flow adds the groups
 after global placement and the first repair, at 1.6% of the placed cell area. The core is divided into bins
 of 16.2 um, and every bin with at least a fifth of the mean bin's cell area takes one group, the rest
 following the cell area. Further groups then go to the logic cell farthest from any group until every
@@ -977,3 +1000,8 @@ Release 1.4 adds STATUS.IDLE as a metal-only change, so the RTL above stays froz
 is kept as a patch (see `Drain status`_). Sign-off run 23e (run record *STATUS.IDLE as a metal-only
 change: held wires, then routing in the database*) ends SIGNOFF PASS on the changed layout of release
 1.3, with 16 spare gates connected and no cell added or moved.
+
+Release 2.0 folds STATUS.IDLE into the RTL, as release 1.4's patch made it, and recovers power on the
+same outline: each SRAM clock is gated by its chip enable (`Scan and clock gating`_), and flip-flops,
+clock gates and spares are RVT except where a path needs LVT (`Threshold voltages`_). Each changed unit is
+proved equivalent to its release 1.4 version. Release 1.4's testbench is the locked one.

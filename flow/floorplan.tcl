@@ -146,9 +146,8 @@ for {set index 0} {$index < [llength $band] - 1} {incr index} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins by edge, placed again once the cells are
+# pins at their released positions
 source flow/pins.tcl
-constrain_block_pins
 place_block_pins
 
 # power grid

@@ -10,10 +10,8 @@ read_mode func
 set_parasitics
 set_cell_limits
 
-# place without pins, then pins by wire length
+# place with the pins fixed at their released positions
 global_placement -skip_io -density $place_density
-source flow/pins.tcl
-place_block_pins
 
 # timing-driven global placement
 # Net weights are capped at 1.2: with the default cap, the placement of RTL
