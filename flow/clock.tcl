@@ -68,6 +68,7 @@ proc register_leaves {net} {
   }
   return $leaves
 }
+set macro_gate_master ICGx8DC_ASAP7_75t_R
 foreach entry $macro_gates {
   lassign $entry macro gate root
   set pin [$macro findITerm clk]
@@ -84,6 +85,11 @@ foreach entry $macro_gates {
   set leaf [lindex $best 1]
   set leaf_input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
   [$gate findITerm CLK] connect [$leaf_input getNet]
+  # The macro's clk pin loads 25 fF. The synthesized ICGx1 drove it with a
+  # slew of 390 ps at SS (limit 320 ps), which also put the macro's clock 130
+  # ps behind its neighbours' (r26 route). ICGx5 gave 67 ps, ICGx8DC 43 ps, on
+  # the same routes; the clock slew limit at TT is 60 ps.
+  $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
   $gate setLocation $pin_x $pin_y
   $gate setPlacementStatus PLACED

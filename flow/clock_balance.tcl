@@ -5,7 +5,10 @@
 # the south edge then hang on long repeated wires, and their clock came 50 ps
 # after the mean of all registers at SS (224 port registers past the 50 ps bound
 # at the global route of RTL 66bfce6), while a few central leaves came 60 ps
-# before it. balance_register_clocks evens the leaves out at the slow corner.
+# before it. balance_register_clocks evens the leaves out at the slow corner,
+# the SRAMs' clock pins among them. Each SRAM's clock gate hangs on the input net
+# of a register leaf; resized to drive the macro's pin on r26's routes, it
+# moved the macro's clock 130 ps earlier, about 110 ps ahead of the registers'.
 # A late subtree, up to its clock gate, moves onto an earlier net of its own
 # branch whose driver lies near it, so that no long wire is added. An early leaf gets a delay buffer
 # ahead of its driver.
@@ -75,15 +78,27 @@ proc clock_subtrees {block clock} {
   set subtrees [dict create]
   set all {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set iterm [$inst findITerm CLK]
+    # An SRAM's clock pin is a leaf too, below its own clock gate, so the gate
+    # is balanced as a leaf driver is; it stays out of the mean, from which
+    # the port budgets are taken.
+    set macro [[$inst getMaster] isBlock]
+    if {$macro} {
+      set iterm [$inst findITerm clk]
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    if {$iterm eq "NULL"} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     set clocks [get_property [sta::find_pin [iterm_name $iterm]] clocks]
     if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} continue
     set arrival [clock_arrival $iterm]
     if {$arrival eq ""} continue
-    lappend all $arrival
+    if {!$macro} {
+      lappend all $arrival
+    }
     set cell [clock_driver $net]
     if {$cell eq ""} continue
     dict lappend leaves [$cell getName] $arrival

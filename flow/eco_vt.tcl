@@ -151,9 +151,11 @@ proc vt_worst {corner kind} {
   return [expr {[$worst slack] * 1e12}]
 }
 
-# setup: RVT to LVT on every combinational cell of each path end within the
-# margin at the slow corner, a round at a time, until none is left or no cell
-# on them is RVT
+# setup: RVT to LVT on every cell of each path end within the margin at the
+# slow corner, the launching flop among them, a round at a time, until none is
+# left or no cell on them is RVT
+# With RVT flops (release 2.0) three path ends of r26 stayed at 0.5 ps with
+# every gate on them LVT and an RVT flop launching them.
 proc vt_repair_setup {margin rounds} {
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -161,7 +163,7 @@ proc vt_repair_setup {margin rounds} {
     set swapped 0
     dict for {endpoint insts} $ends {
       foreach name $insts {
-        if {[vt_is_sequential $name] || [vt_drives_clock $name]} {
+        if {[vt_drives_clock $name]} {
           continue
         }
         incr swapped [vt_swap $name L]
@@ -250,8 +252,8 @@ proc vt_slew_near {margin} {
 }
 
 # the cells that the final ECO would move to LVT: drivers of pins near the
-# slew limit, and the combinational cells on path ends within the setup
-# margin at the slow corner
+# slew limit, and the cells on path ends within the setup margin at the slow
+# corner
 proc vt_lvt_pending {setup_margin slew_margin} {
   set pending [dict create]
   foreach name [vt_slew_near $slew_margin] {
@@ -267,7 +269,7 @@ proc vt_lvt_pending {setup_margin slew_margin} {
   }
   dict for {endpoint insts} [vt_path_ends max {slow} $setup_margin] {
     foreach inst $insts {
-      if {![vt_is_sequential $inst] && ![vt_drives_clock $inst] && [vt_twin [[vt_master $inst] getName] L] ne ""
+      if {![vt_drives_clock $inst] && [vt_twin [[vt_master $inst] getName] L] ne ""
           && ![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
         dict set pending [get_full_name $inst] setup
       }

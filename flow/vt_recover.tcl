@@ -75,7 +75,9 @@ proc recover_inside {} {
   foreach name [vt_slew_near $eco_slew_margin] {
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
-      dict set inside [list slew - $name] [list 0 [get_cells -of_objects [get_nets -of_objects $pin]]]
+      # a slew that grows is a miss, as a slack that falls is
+      dict set inside [list slew - $name] [list [expr {-[get_property $pin slew_max]}] \
+        [get_cells -of_objects [get_nets -of_objects $pin]]]
     }
   }
   return $inside
@@ -88,13 +90,24 @@ puts "recover: [dict size $baseline] path ends and pins inside the margins after
 # builds and balances them, and the SDC takes the port budgets from the
 # mean clock arrival as the tree stands, so a swap on the tree would move
 # those budgets unseen. Spares are placed in their flavor and are dont_touch.
+# The drivers of pins within the slew margin stay too: the ECO would take
+# them back (r26 recovered three such drivers, and its check failed).
+set slew_drivers [dict create]
+foreach name [vt_slew_near $eco_slew_margin] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set slew_drivers [get_full_name [$driver instance]] 1
+  }
+}
 set candidates {}
 set kept [dict create]
 foreach db_inst [[ord::get_db_block] getInsts] {
   set kind [cell_kind $db_inst]
   set master [[$db_inst getMaster] getName]
   if {$kind eq "" || [cell_vt $master] ne "L"} continue
-  if {$kind in {clock_tree clock_gate spare} || [$db_inst isDoNotTouch] || [vt_twin $master R] eq ""} {
+  if {$kind in {clock_tree clock_gate spare} || [$db_inst isDoNotTouch] || [vt_twin $master R] eq ""
+      || [dict exists $slew_drivers [$db_inst getName]]} {
     dict incr kept $kind
     continue
   }
