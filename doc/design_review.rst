@@ -278,4 +278,8 @@ documentation. The plan was fixed as below before any work on it.
        state.
      - medium
      - A new enable is "work, or the domain in reset", with ``scan_en`` as test enable.
-     - the resets run of the testbench, ``scripts/four_state.sh`` and scan shift through every chain
+     - No gate ahead of a unit's gates was added in release 2.0 (*idetx closure report*, section Release 2.0,
+       what limits further recovery), so the rule has no instance yet. The SRAM gates' enables are the
+       macros' chip enables, so a gate is open in every cycle, reset included, in which its macro acts;
+       the macros have no reset of their own. The resets run of the testbench,
+       ``scripts/four_state.sh`` and scan shift through every chain run on release 2.0.

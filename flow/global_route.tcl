@@ -31,8 +31,8 @@ file rename -force $build_dir/$stage/timing.rpt $build_dir/$stage/timing_first.r
 # Detailed routes run longer than their global estimates: in run probe 68 pins
 # broke the 0.32 ns slew limit at SS after routing (runs, record 14), so slew
 # and capacitance are repaired here with a 20% margin. A 12 ps hold margin on
-# scan-in pins would have taken 3,233 delay cells, past the hold-buffer budget,
-# so scan-in pins get them only below repair's own margin. Setup and hold are
+# scan-in pins took 3,233 delay cells in an early run; release 2.0 sets it
+# again (see fix_scan_hold below), and the stage reports the hold cells' share. Setup and hold are
 # repaired 15 and 8 ps past zero: sign-off of run r21 ended at +1.9 ps of setup
 # and +3.5 ps of hold, short of the 8 and 4 ps that the route should keep.
 repair_design -slew_margin 20 -cap_margin 20
@@ -40,7 +40,13 @@ repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_hold 8
 detailed_placement
 estimate_parasitics -global_routing
-fix_scan_hold 4 {estimate_parasitics -global_routing}
+# Scan-in pins and the endpoints below get delay cells up to 12 ps. With 4
+# and 2 ps, the route of run r27 ended at -1.7 ps of hold at FF on
+# scan-in pins and +0.3 ps on mac_data D pins, each with over 600 ps of setup
+# at SS: the new global route and the detailed routes took 5.7 ps from these
+# estimates, and with RVT flops launching them the final ECO has no LVT cell on
+# such paths to swap.
+fix_scan_hold 12 {estimate_parasitics -global_routing}
 
 # delay cells on the other endpoints that hold repair leaves
 # In the clock stage of 90ce6c7 repair_timing -hold stopped (RSZ-0064) with
@@ -80,7 +86,7 @@ proc fix_endpoint_hold {margin setup_floor estimate} {
   set_dont_use $hold_cells
   puts "hold: $added delay cells on other endpoints"
 }
-fix_endpoint_hold 2 80 {estimate_parasitics -global_routing}
+fix_endpoint_hold 12 80 {estimate_parasitics -global_routing}
 
 # split scan enable nets near the slew limit
 # The scan enable net from a BUFx24 to 37 clock gates of u_lane_odd read 281 ps
