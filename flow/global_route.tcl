@@ -35,7 +35,11 @@ file rename -force $build_dir/$stage/timing.rpt $build_dir/$stage/timing_first.r
 # again (see fix_scan_hold below), and the stage reports the hold cells' share. Setup and hold are
 # repaired 15 and 8 ps past zero: sign-off of run r21 ended at +1.9 ps of setup
 # and +3.5 ps of hold, short of the 8 and 4 ps that the route should keep.
-repair_design -slew_margin 20 -cap_margin 20
+# Wires over 100 um get repeaters as well: in run r27 the 153 um wire of
+# u_passthru.stage_a_data[58] from an INVx2 reached 341.7 ps of slew at SS after
+# detailed routing, past the 320 ps limit with an LVT driver, which the final
+# ECO cannot mend.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_hold 8
 detailed_placement
