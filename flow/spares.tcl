@@ -120,6 +120,30 @@ proc spare_sites {block} {
       dict set points "[expr {[lindex $cell 0] / $grain}] [expr {[lindex $cell 1] / $grain}]" [lrange $cell 0 1]
     }
   }
+  # and every free spot of the core, at a 4 um pitch outside the macros
+  # Repeaters that later stages put in the channels between the macros came
+  # 44.6 um from the nearest group in run r27, past the 40 um of the check.
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set pitch [expr {4 * $dbu}]
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+      set inside 0
+      foreach box $macros {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        dict set points "[expr {$x / $grain}] [expr {$y / $grain}]" [list $x $y]
+      }
+    }
+  }
   set points [dict values $points]
   set gaps [lmap point $points {nearest_site $sites $point}]
   while {1} {
