@@ -101,6 +101,8 @@ def main():
     parser.add_argument("--window", required=True, help="the bench's output")
     parser.add_argument("--inputs", required=True, help="database, netlist, parasitics as name=path lines")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rest-limit-mw", type=float, required=True,
+                        help="target of the power at rest at SS, in mW")
     arguments = parser.parse_args()
     tables = arguments.tables
     sections = []
@@ -211,6 +213,9 @@ def main():
     total = number(groups["total"]["total_w"], "group total")
     if total <= 0:
         fail("groups: power at rest is zero")
+    if total * 1e3 > arguments.rest_limit_mw:
+        fail(f"target: power at rest {total * 1e3:.3f} mW, over the target of {arguments.rest_limit_mw:.3f} mW")
+    print(f"PASS target: power at rest {total * 1e3:.3f} mW, target {arguments.rest_limit_mw:.3f} mW")
     sections.append("\n".join([
         "Power at rest at SS",
         "",

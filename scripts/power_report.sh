@@ -74,7 +74,11 @@ fi
 echo "PASS power: $((SECONDS - started)) s"
 
 # the report
+# The target of release 2.0: at most 40% of release 1.4's 26.978 mW at rest
+# (run r25, runs/power_1.4_baseline.txt).
 python3 scripts/power_report.py --tables "$out/tables" --signoff "$signoff_report" --limits signoff/idetx.limits.toml \
-  --window "$out/bench/run.log" --inputs "$out/tables/inputs.txt" --out "$out/power.rpt" > "$out/report.log" \
+  --window "$out/bench/run.log" --inputs "$out/tables/inputs.txt" --out "$out/power.rpt" \
+  --rest-limit-mw "${POWER_REST_LIMIT_MW:-10.791}" > "$out/report.log" \
   || { cat "$out/report.log"; fail "report: see the line above"; }
+grep "^PASS target" "$out/report.log"
 echo "$title: PASS, $out/power.rpt"

@@ -60,8 +60,12 @@ expect_fail no_window "rest window was not reached" python3 tests/power/rest_vcd
 report_on() {
   python3 scripts/power_report.py --tables "$1" --signoff "${POWER_SIGNOFF:-build/signoff/idetx/report.json}" \
     --limits signoff/idetx.limits.toml --window "$good/bench/run.log" --inputs "$good/tables/inputs.txt" \
-    --out "$1/power.rpt"
+    --out "$1/power.rpt" --rest-limit-mw "${2:-${POWER_REST_LIMIT_MW:-10.791}}"
 }
+
+# a power at rest over its target: the passing tables against a target of 1 uW
+cp -r "$good/tables" "$work/over_target"
+expect_fail over_target "over the target" report_on "$work/over_target" 0.001
 
 # an unparsed line in the activity annotation
 cp -r "$good/tables" "$work/unparsed"
