@@ -33,23 +33,25 @@ file rename -force $build_dir/$stage/timing.rpt $build_dir/$stage/timing_first.r
 # and capacitance are repaired here with a 20% margin. A 12 ps hold margin on
 # scan-in pins took 3,233 delay cells in an early run; release 2.0 sets it
 # again (see fix_scan_hold below), and the stage reports the hold cells' share. Setup and hold are
-# repaired 15 and 8 ps past zero: sign-off of run r21 ended at +1.9 ps of setup
-# and +3.5 ps of hold, short of the 8 and 4 ps that the route should keep.
+# repaired 15 and 12 ps past zero: sign-off of run r21 ended at +1.9 ps of setup
+# and +3.5 ps of hold, short of the 8 and 4 ps that the route should keep (see
+# below for the 12 ps).
 # Wires over 100 um get repeaters as well: in run r27 the 153 um wire of
 # u_passthru.stage_a_data[58] from an INVx2 reached 341.7 ps of slew at SS after
 # detailed routing, past the 320 ps limit with an LVT driver, which the final
 # ECO cannot mend.
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_hold 8
+repair_hold 12
 detailed_placement
 estimate_parasitics -global_routing
-# Scan-in pins and the endpoints below get delay cells up to 12 ps. With 4
-# and 2 ps, the route of run r27 ended at -1.7 ps of hold at FF on
-# scan-in pins and +0.3 ps on mac_data D pins, each with over 600 ps of setup
-# at SS: the new global route and the detailed routes took 5.7 ps from these
-# estimates, and with RVT flops launching them the final ECO has no LVT cell on
-# such paths to swap.
+# Hold repair and the delay cells on scan-in pins go to 12 ps. With 8 and 4
+# ps, the route of run r27 ended at -1.7 ps of hold at FF on scan-in pins and
+# +0.3 ps on mac_data D pins, each with over 600 ps of setup at SS: the new
+# global route and the detailed routes took 5.7 ps from these estimates, and
+# with RVT flops launching them the final ECO has no LVT cell on such paths to
+# swap. fix_endpoint_hold below stays at 2 ps: at 12 ps (run r28) the session
+# ended on signal 11 in its first round, before it reported or inserted.
 fix_scan_hold 12 {estimate_parasitics -global_routing}
 
 # delay cells on the other endpoints that hold repair leaves
@@ -90,7 +92,7 @@ proc fix_endpoint_hold {margin setup_floor estimate} {
   set_dont_use $hold_cells
   puts "hold: $added delay cells on other endpoints"
 }
-fix_endpoint_hold 12 80 {estimate_parasitics -global_routing}
+fix_endpoint_hold 2 80 {estimate_parasitics -global_routing}
 
 # split scan enable nets near the slew limit
 # The scan enable net from a BUFx24 to 37 clock gates of u_lane_odd read 281 ps
