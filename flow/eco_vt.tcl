@@ -357,6 +357,64 @@ proc vt_repair_hold {hold_margin setup_margin rounds} {
   return $total
 }
 
+# hold: a path end that stays within the margin after vt_repair_hold, with
+# nothing left to swap on its path, gets the clock leaf buffer of its
+# launching flop swapped to RVT, which clocks that leaf's flops a few ps later.
+# The swap stays only if the end's hold rises, no pin of the leaf's flops falls
+# under the setup margin, and no input of theirs falls under the hold margin
+# or below where it was. A leaf drives a dozen flops, so the mean register
+# arrival, from which the port budgets count, moves by far under 0.1 ps.
+# In run r28 the chain hop from rxf_out_data[51] to a u_lane_odd scan-in pin
+# stayed at -0.1 ps at FF, a bare wire between two RVT flops; its leaf buffer
+# in RVT gave +2.1 ps with setup unchanged.
+proc vt_repair_hold_leaf {hold_margin setup_margin} {
+  set swapped 0
+  dict for {endpoint insts} [vt_path_ends min {slow fast} $hold_margin] {
+    set before [vt_hold_at [list $endpoint]]
+    if {$before >= $hold_margin} continue
+    set launch ""
+    foreach inst $insts {
+      if {[vt_is_sequential $inst] && ![vt_drives_clock $inst]} {
+        set launch $inst
+      }
+    }
+    if {$launch eq ""} continue
+    set clock_pin [get_pins -quiet [get_full_name $launch]/CLK]
+    if {$clock_pin eq ""} continue
+    set net [get_nets -of_objects $clock_pin]
+    set leaf [[lindex [get_pins -of_objects $net -filter "direction == output"] 0] instance]
+    if {![string match BUF* [[vt_master $leaf] getName]]} continue
+    set flops [lmap pin [get_pins -of_objects $net -filter "direction == input"] {$pin instance}]
+    set inputs {}
+    foreach flop $flops {
+      lappend inputs {*}[get_pins -of_objects $flop -filter "direction == input"]
+    }
+    set inputs_before [vt_hold_at $inputs]
+    set master [[vt_master $leaf] getName]
+    set twin [vt_twin $master R]
+    if {$twin eq ""} continue
+    replace_cell $leaf [lindex [get_lib_cells */$twin] 0]
+    set after [vt_hold_at [list $endpoint]]
+    set setup 1e9
+    foreach flop $flops {
+      set setup [expr {min($setup, [vt_setup_through $flop])}]
+    }
+    set inputs_after [vt_hold_at $inputs]
+    if {$after > $before && $setup >= $setup_margin
+        && ($inputs_after >= $hold_margin || $inputs_after >= $inputs_before)} {
+      lappend ::vt_swaps [list $leaf $master $twin]
+      incr swapped
+      puts [format "eco vt: hold at %s from %.1f to %.1f ps, clock leaf %s to RVT" \
+        [get_full_name $endpoint] $before $after [get_full_name $leaf]]
+    } else {
+      replace_cell $leaf [lindex [get_lib_cells */$master] 0]
+      puts [format "eco vt: hold at %s stays at %.1f ps, clock leaf %s kept" \
+        [get_full_name $endpoint] $before [get_full_name $leaf]]
+    }
+  }
+  return $swapped
+}
+
 # write the swaps, one line each: instance, master before, master after
 proc vt_write_swaps {file} {
   set out [open $file w]
