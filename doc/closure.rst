@@ -3,13 +3,259 @@ idetx closure report
 ====================
 
 idetx, the transmit integrity engine of the host port, is hardened as one flat level in ASAP7 at 1.0 GHz,
-with seven SRAM macros, 119 spare-cell groups and about 76,500 placed cells on a die of 257.094 x
-172.800 um. Its final layout (release 1.3) was judged by the whole sign-off run r24, made by ``make
-signoff`` on a build from an empty ``build/``, whose figures open this report. Run r24 ends SIGNOFF
-PASS. Release 1.4 adds STATUS.IDLE to that layout as a metal-only change, signed off by run 23e
-(`Release 1.4 (run 23e)`_). The SRAM macros come with
-typical-only views, so every timing path through a macro, the macro power and the IR drop are estimates,
-and they are marked as such where they appear.
+with seven SRAM macros, 123 spare-cell groups and about 78,000 placed cells on a die of 257.094 x
+172.800 um. Release 2.0 (`Release 2.0 (run r28e)`_) folds STATUS.IDLE into the RTL and recovers power
+on release 1.4's outline and pins; its sign-off run r28e ends SIGNOFF PASS. The sections after it keep
+the figures of release 1.3 (run r24, SIGNOFF PASS) and of release 1.4, which added STATUS.IDLE to that
+layout as a metal-only change (run 23e, SIGNOFF PASS). The SRAM macros come with typical-only views, so
+every timing path through a macro, the macro power and the IR drop are estimates, and they are marked as
+such where they appear.
+
+Release 2.0 (run r28e)
+======================
+
+Release 2.0 folds STATUS.IDLE into the RTL, as release 1.4's patch made it (*idetx transmit integrity
+engine*, section Status), and recovers power on release 1.4's outline, pin order, pin positions, edges,
+layers, grid and bump map. ``flow/pin_positions.txt`` holds release 1.4's 1,779 pin positions, taken
+from run r25's final database by ``scripts/pin_positions.tcl``, and the floorplan places every pin
+there or stops. The power report of release 1.4 (``runs/power_1.4_baseline.txt``, run r25) named the
+causes, and each change answers one of them:
+
+SRAM clocks
+   The seven macros drew 18.8 mW of clock-pin power at rest, 70% of the 26.98 mW. Each macro is now
+   clocked through an ``idetx_clock_gate`` whose enable is its chip enable and whose test enable is
+   ``scan_en`` (*idetx transmit integrity engine*, section Scan and clock gating). The clock stage
+   takes each gate off the tree before the tree is built, hangs it on the input net of the nearest
+   register leaf, sizes it to ICGx8DC and balances the macro's clock pin with the register leaves
+   (``flow/clock.tcl``, ``flow/clock_balance.tcl``).
+Threshold voltage
+   Release 1.4 made every flop, clock gate, clock buffer and spare LVT. Synthesis now maps flops and
+   clock gates as RVT, and the clock stage takes to LVT only the flops and gates on paths within 30 ps
+   of their required time at SS once the tree is built (``choose_register_vt``). A recovery stage on
+   the routed database (``flow/vt_recover.tcl``) first makes the final ECO's own repairs, then moves LVT
+   cells to RVT in batches while no path end or pin comes newly inside the ECO's margins (10 ps setup,
+   6 ps hold, 15 ps slew) and none already inside gets worse. The ECO then runs as before and stops
+   with an error if it would move any cell to LVT. The RVT XOR, XNOR and half adders stay barred for
+   their fast-corner arcs, and the clock tree keeps its LVT buffers (see What limits further recovery).
+Spares
+   The spares are RVT except the XOR2, which the dont-use list keeps LVT. An RVT spare leaks about a
+   quarter of an LVT one at SS, and a metal-only change cannot swap a flavor later; the cost is a gate
+   25 to 30% slower for a later fix (*idetx transmit integrity engine*, section Spare cells).
+
+
+Run r28e is the ECO rerun of run r28's routed database at 1da0682 (recovery, ECO, final stage and
+hand-off views; the stages to routing are run r28's, copied into a new folder), signed off by
+``signoff run signoff/idetx.toml -j 8 --record`` at b27496d, which adds its views. The project's own checks
+ran on the same database. The power at rest is the project's report on r28e.
+
+.. list-table:: Release 2.0 against release 1.4 (sign-off at 3a18122 and run 23e; run r28e)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.4
+     - release 2.0 (r28e)
+   * - verdict
+     - PASS (23e)
+     - SIGNOFF PASS
+   * - ``power_mw`` on the workload (goal at most 70.0)
+     - 73.74 mW
+     - 64.61 mW
+   * - internal, switching, leakage
+     - 37.80, 14.25, 1.686 mW
+     - 28.85, 14.38, 1.384 mW
+   * - clock, sequential, combinational, macro
+     - 8.81, 9.73, 14.65, 40.55 mW
+     - 8.56, 8.83, 15.39, 31.83 mW
+   * - power at rest at SS (project's report, target at most 10.791 mW)
+     - 26.978 mW (r25)
+     - 7.550 mW (r28e)
+   * - at rest: sequential, combinational, clock, macro
+     - 1.918, 0.501, 4.828, 19.732 mW
+     - 1.558, 0.486, 4.604, 0.902 mW
+   * - leakage at SS by kind (project's report): flops, clock tree, clock gates, XOR, spares, other, macros
+     - 307.0, 158.7, 14.5, 395.0, 16.2, 96.2, 902.3 uW
+     - 49.3, 158.3, 6.9, 395.8, 4.4, 87.2, 902.3 uW
+   * - cells LVT / RVT
+     - 39,352 / 37,160 (r25)
+     - 21,433 / 56,593
+   * - setup, func, SS / TT / FF
+     - +12.0 / +255.6 / +309.2 ps
+     - +10.1 / +186.4 / +253.4 ps
+   * - hold, SS / TT / FF
+     - +17.6 / +12.1 / +3.3 ps
+     - +17.2 / +8.6 / +2.1 ps
+   * - setup, shift, SS
+     - +193.6 ps
+     - +210.9 ps
+   * - macro paths: worst setup at SS, worst hold at FF (``check_macro_paths``)
+     - not measured
+     - setup +12.4 ps (u_txb1 wd_in), hold +6.1 ps (u_txb0 wd_in); gate enables +30.9 ps setup (u_txb2)
+   * - port-register skew; clock slew at TT
+     - 35.1 ps; 47.3 ps
+     - 39.5 ps; 46.8 ps
+   * - IR drop (worst rail)
+     - 2.43%, 15.3 mV
+     - 1.93%, 12.1 mV
+   * - wire length (sign-off); vias
+     - 725,505 um; 826,202
+     - 747,496 um; 853,797
+   * - placed cells; cell area; hold cells
+     - 76,512; 12,168 um2; 2.43%
+     - 78,026; 12,422 um2; 2.39% of cell area (2,914 cells)
+   * - DRC, LVS, router violations
+     - 0, pass, 0
+     - 0, pass, 0
+
+.. list-table:: Cells by kind and threshold voltage, LVT / RVT, at the end of each stage (run r28e; place to route are run r28's)
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - stage
+     - flops
+     - clock tree
+     - clock gates
+     - XOR
+     - hold cells
+     - spares
+     - other
+   * - place
+     - 0 / 12,699
+     - 0 / 0
+     - 0 / 84
+     - 17,579 / 0
+     - 0 / 0
+     - 123 / 1,603
+     - 1,590 / 36,134
+   * - clock
+     - 484 / 12,215
+     - 2,593 / 2
+     - 199 / 342
+     - 17,579 / 0
+     - 2,409 / 0
+     - 123 / 1,603
+     - 2,384 / 36,597
+   * - groute
+     - 484 / 12,215
+     - 2,593 / 2
+     - 199 / 342
+     - 17,579 / 0
+     - 2,914 / 0
+     - 123 / 1,603
+     - 2,508 / 37,464
+   * - route
+     - 484 / 12,215
+     - 2,593 / 2
+     - 199 / 342
+     - 17,579 / 0
+     - 2,914 / 0
+     - 123 / 1,603
+     - 2,508 / 37,464
+   * - recover
+     - 275 / 12,424
+     - 2,587 / 8
+     - 199 / 342
+     - 17,579 / 0
+     - 73 / 2,841
+     - 123 / 1,603
+     - 597 / 39,375
+   * - eco
+     - 275 / 12,424
+     - 2,587 / 8
+     - 199 / 342
+     - 17,579 / 0
+     - 73 / 2,841
+     - 123 / 1,603
+     - 597 / 39,375
+
+How release 2.0 closed
+----------------------
+
+Run r26 (d44a476) built every stage from an empty ``build/``; a twin build r26b of the same commit gave
+equal databases at all seven stages to routing. Its recovery stage failed its own check:
+
+* The ICGx1 that synthesis maps drove each macro's 25 fF clock pin with 390 ps of slew at SS, past the
+  320 ps limit, and that slew set the macro's clock. Resized in place on r26's routes, ICGx5 gave 67 ps
+  and ICGx8DC 43 ps, and the macro clocks moved 130 ps earlier, which took the transmit buffers' data
+  inputs to -140 ps of setup. The clock stage now sizes the gates to ICGx8DC and balances the macros'
+  clock pins as register leaves.
+* Three path ends stayed at +0.5 ps with every gate on them LVT and an RVT flop launching them. The
+  ECO's setup repair now takes the launching flop to LVT too.
+* The recovery took three drivers of pins near the slew limit back to RVT, which its final check
+  caught (the ECO would move them to LVT again). Drivers of pins within the slew margin now stay, and a
+  slew that grows counts as a miss.
+
+Run r27 (84b1b3d, from the clock stage on r26's scan stage) reached +12.0 ps of setup at SS after the
+ECO's repairs and +10.5 ps after the recovery, which moved 5,009 cells to RVT with the ECO moving none
+back. Three faults were
+left, each fixed at its stage:
+
+* Hold at FF ended at -1.7 ps on scan-in pins of ``u_passthru.stage_a_data`` and at +0.3 ps on
+  ``mac_data`` D pins, each with over 600 ps of setup, launched by RVT flops directly or through two
+  LVT XOR cells. A VT-only ECO has nothing to swap there, and the global route and detailed routing had
+  taken 5.7 ps from the repair's estimate. The global-route stage now puts delay cells on scan-in pins
+  and on hold-limited endpoints with setup to spare up to 12 ps, from 4 and 2 ps.
+* Two pins broke the 320 ps slew limit at SS (341.7 ps at the end of a 153 um pass-through wire from
+  an INVx2, already LVT). The global-route repair now puts repeaters on wires over 100 um.
+* The spare check found logic 44.6 um from the nearest spare of each kind (limit 40 um): repeaters in
+  the channels between the macros, placed after the spare groups. The group sites now cover every free
+  spot of the core within 30 um, 124 groups on r27's placement against 115.
+
+Run r28 (76dc8da, from placement) and its twin r28b (from an empty ``build/``, to global route) were
+equal at all six stages that both reached. The repeaters on long wires cost setup (-36.9 ps at global
+route against r27's -14.1 ps, on paths from ``mac_addr`` behind the late ``u_ghash_acc.u_mac_gate``
+subtree); the recovery's repairs took it to +10.1 ps, and every slew stayed under 300.3 ps. Its
+sign-off ended SIGNOFF FAIL on one item, hold at FF: -0.15 ps on the scan-in pin of
+``u_lane_odd.leaf_product[0][477]``, fed by ``rxf_out_data[51]`` over a bare wire between two RVT flops
+whose clocks arrive 51 ps apart at FF. It had over 12 ps at the global-route repair. Taking the
+capturing flop to LVT in a trial session made it -3.7 ps; taking the launching flop's clock leaf buffer
+(``clkbuf_leaf_59_clk_regs``, 12 flops) to RVT made it +2.1 ps with setup unchanged.
+
+The ECO's hold repair, and the recovery's repairs before it, now swap the clock leaf buffer of a
+launching flop to RVT where a hold end stays within the margin with nothing left to swap on its path,
+if the end's hold rises and no pin of that leaf's flops falls under the margins (``vt_repair_hold_leaf``
+in ``flow/eco_vt.tcl``). In run r28e it took 6 leaves to RVT in two rounds: the scan-in pin went from -0.2 to +2.0 ps at
+FF, ``desc_stream[1]`` from 3.5 to 5.8 ps, and three data inputs of ``u_txb0`` from 4.2 to 5.7 ps up to
+6.1 to 8.1 ps. In the table below the clock tree's RVT cells are these 6 and 2 that it had from the clock
+stage.
+
+The 126 router markers
+----------------------
+
+Run 23's change found 126 markers of a bare router check (``drt::check_drc -box``) in the base,
+which sign-off's ``routing`` and ``drc`` did not count. They are false, made by the checker's tiles (run
+record ``runs/markers_126.txt``): the checker cuts the die into tiles of 7 by 7 gcells (3.99 um) and
+every marker lies within 34 nm of a cut line. Moving the box leaves all 126 in place, since the tiles
+follow the gcell grid; moving the grid by half a tile replaces them by 461 others, on the moved cut
+lines, with none in common. No shape in the GDS within 30 nm of any marker breaks its rule
+(``runs/marker_shapes.py``, which finds 4 of 4 drawn faults), and the flow's KLayout deck reports
+nothing there. The metal-only flow's rule check (``flow/spare_eco.tcl``) now checks each database with
+its own and with a half-tile-moved grid and counts only violations that both report; it leaves 0 in run
+23's base and change, and ``make metal-eco-fault`` shows it finding a wire planted 9 nm beside an M3
+wire across a cut line.
+
+What limits further recovery
+----------------------------
+
+* The fixed part. Sign-off adds its stated ``power.macro_mw`` (20.0 mW) to the workload whatever the
+  macros do, and the seven macros leak 0.902 mW at SS in the kit's Liberty. Neither depends on the
+  design.
+* The XOR, XNOR and half-adder cells: 17,579 of them, all LVT, 395.8 uW of leakage at SS, the largest
+  share of the logic's. Their RVT versions are on the dont-use list because the kit's fast-corner
+  Liberty gives them arcs that its slow one lacks (run record 1).
+* The clock tree: 2,587 buffers and inverters stay LVT (158.2 uW at SS). The clock stage builds and
+  balances the tree in LVT, and the port budgets are taken from its mean arrival, so the recovery does
+  not swap it (the hold repair above takes single leaves to RVT). An RVT tree would be slower at every
+  leaf and would have to be built and balanced so.
+* The clock at rest. The tree ahead of the gates and the ungated registers draw most of the power left
+  at rest (4.604 mW in the clock group, of 7.550 mW). The 288 pass-through registers run on by
+  specification, and 1,468 registers are clocked at rest. Gates ahead of a unit's gates (the GHASH
+  lanes, for example, whose registers hold at rest) were not added: the target at rest is met without
+  them, and the extra level of insertion delay would fall on gated subtrees that already come late,
+  such as ``u_ghash_acc.u_mac_gate``, behind which the worst setup paths of runs r27 and r28 start.
+  This stays open for a later release.
+* The LVT flops, clock gates and other logic left after the recovery: 275 flops, 199 clock gates, 73 hold cells and 597 other cells, on paths that the
+  ECO's margins hold there.
 
 Final figures (run r24)
 =======================
@@ -722,6 +968,12 @@ fails.
 
 Open items
 ==========
+
+Release 2.0 (run r28e) ends SIGNOFF PASS with ``signoff/pending`` empty. Its hold at FF is +2.1 ps, under
+the 4 ps margin that it aims at, on the chain hop from ``rxf_out_data[51]`` to the scan-in pin of
+``u_lane_odd.leaf_product[0][477]``; a delay cell at the pin would restore it (see `Release 2.0 (run
+r28e)`_). ``make signoff`` of release 2.0 was run in pieces, not whole from an empty ``build/``, and the
+twin comparison covers the stages to global route. The items below are those of releases 1.3 and 1.4.
 
 The pending list is empty after runs r24 and 23e. Setup, hold and data slew keep the margins that the closure
 work aimed at (8 ps, 4 ps and 10 ps): +12.0 ps, +4.8 ps and 31.2 ps in run r24. Hold at FF (+4.8 ps,

@@ -178,12 +178,12 @@ You need no phase relation between the two clocks, since every crossing between 
 inside the block. Each clock pin feeds the block's own tree. The specification states no input
 transition for the clock pins, and the trees were built and signed off with each clock pin driven by a
 ``BUFx2_ASAP7_75t_R``, so drive each pin at least that strongly. The clock pin capacitance in the SS
-models is 5.1 fF for ``clk`` and 3.2 fF for ``pclk``.
+models of release 2.0 is 6.8 fF for ``clk`` and 3.5 fF for ``pclk`` (5.1 and 3.2 fF in release 1.4).
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin.
-Balance the clocks of the neighboring registers against that arrival. Sign-off run r24 measured it
-under the block's own constraints, and the timing models carry the insertion delay without on-chip
-variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge):
+Balance the clocks of the neighboring registers against that arrival. Sign-off run r28e (release 2.0)
+measured it under the block's own constraints, and the timing models carry the insertion delay without
+on-chip variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge):
 
 .. list-table::
    :header-rows: 1
@@ -195,20 +195,22 @@ variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge):
      - ``pclk``, mean register arrival
      - ``pclk``, model min to max
    * - SS
-     - 461 ps
-     - 355 to 525 ps
-     - 161 ps
-     - 111 to 122 ps
+     - 467 ps
+     - 365 to 508 ps
+     - 167 ps
+     - 115 to 127 ps
    * - TT
-     - 337 ps
-     - 267 to 390 ps
-     - 115 ps
-     - 83 to 92 ps
+     - 341 ps
+     - 274 to 377 ps
+     - 118 ps
+     - 86 to 93 ps
    * - FF
-     - 267 ps
-     - 217 to 315 ps
-     - 88 ps
-     - 67 to 75 ps
+     - 270 ps
+     - 222 to 305 ps
+     - 90 ps
+     - 69 to 74 ps
+
+Release 1.4's figures (run r24) were 461, 337 and 267 ps for ``clk`` and 161, 115 and 88 ps for ``pclk``.
 
 Resets
 ======
@@ -448,6 +450,24 @@ release 1.3's by at most 0.2 ps in any value (about 1,960 lines of each model), 
 rerouted clock leaf nets move the clock insertion delay that every arc counts from; load them in place
 of release 1.3's. The budgets, the constraints and the
 power feed are unchanged.
+
+Release 2.0
+===========
+
+Release 2.0 carries STATUS.IDLE in the RTL and recovers power (*idetx closure report*, section Release
+2.0). Its outline, pin order, pin positions, edges and layers are release 1.4's: the floorplan places
+every pin at release 1.4's position, and the abstract ``views/idetx.lef`` is equal to release 1.4's
+byte for byte. Ports, registers, modes, constraints and budgets are unchanged.
+
+Load the six new timing models from ``views/``. Their arcs differ from release 1.4's because the
+placement, the clock tree and the cells' threshold voltages are new: most flops are RVT now, with a
+slower clock-to-output, and the clock insertion delay that every arc counts from moved (see `Clocks`_).
+Every timed port has its setup and hold checks or its clock-to-output arcs in each model (``make
+check-views``); time the block's ports at the top again with the new values.
+
+The seven SRAM clocks are gated inside the block, so a macro's clock runs only in cycles in which it is
+accessed and in scan shift. Nothing at the top changes for this; scan shift runs every gated clock.
+The power feed is unchanged; the block draws less (*idetx closure report*, section Release 2.0).
 
 Views
 =====

@@ -56,3 +56,10 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 23c-signoff-idle,2026-12-27,d51bff6,final,11.9,0.0,5.5,0,76512,21472,50.4,5
 23d-idle-eco-r24,2026-12-27,1ea0fb2,idle,12.0,0.0,5.4,,76512,,,0
 23e-signoff-idle,2026-12-28,1ea0fb2,final,12.0,0.0,3.3,0,76512,21472,50.4,0
+24a-recover-r26,2026-12-28,d44a476,recover,0.5,,0.3,0,78801,,,
+24b-eco-r27,2026-12-28,84b1b3d,eco,10.5,0.0,-1.7,0,77026,12227,50.6,
+24c-groute-r28,2026-12-28,76dc8da,groute,-36.9,-1492.7,1.3,0,78026,12422,,
+24d-route-r28,2026-12-28,76dc8da,route,-32.6,-694.6,-0.2,0,78026,12422,,0
+24e-signoff-r28,2026-12-28,cf3c5c2,final,10.1,0.0,-0.1,0,78026,12422,51.0,0
+24f-eco-r28e,2026-12-28,1da0682,eco,10.1,0.0,2.1,0,78026,12422,,
+24g-signoff-r28e,2026-12-28,b27496d,final,10.1,0.0,2.1,0,78026,12422,51.0,0

@@ -8,7 +8,7 @@ and sends it on a 256-bit link-layer port at one beat per cycle. It also carries
 across the block through two register stages. The block is SystemVerilog, hardened flat in ASAP7 at
 1.0 GHz with seven SRAM macros, on a frozen die of 257.094 x 172.800 um.
 
-![Routed layout of run r24: the seven SRAMs in dark grey along the south edge, signal wires M2 to M7](runs/layout_route.png)
+![Routed layout of run r28e (release 2.0): the seven SRAMs in dark grey along the south edge, signal wires M2 to M7](runs/layout_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings are in
@@ -22,155 +22,113 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | 1.2 | d78c884 | the block, signed off | `git checkout d78c884`, then `make signoff` from an empty `build/` | r23, SIGNOFF PASS |
 | 1.3 | 0283dee (stage inputs of c4bbae4) | spare-cell groups in the base, for later metal-only changes | `git checkout 3a18122`, then `make signoff-release-1.3` from an empty `build/` | r24, SIGNOFF PASS |
 | 1.4 | 3a18122 (change stage inputs of 1ea0fb2) | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | `git checkout 3a18122`, then `make signoff-release-1.4` from an empty `build/` | 23e on r24's base, SIGNOFF PASS; again r25 on a base rebuilt from empty, SIGNOFF PASS |
+| 2.0 | this commit (views of b27496d, stage inputs of 1da0682) | STATUS.IDLE in the RTL; SRAM clock gates, a threshold-voltage plan and a recovery stage, for power | `make signoff` from an empty `build/` at this commit (not yet run whole, see Open) | r28e, SIGNOFF PASS |
 
-Sign-off of these commits now ends with a `lock` failure on `tb/` alone, since the locked testbench is
-that of release 2.0 (release 1.4's testbench, folded into main). Their sign-off records stand.
+Sign-off of the commits of releases 1.2 to 1.4 now ends with a `lock` failure on `tb/` alone, since
+the locked testbench is that of release 2.0 (release 1.4's testbench, folded into main). Their sign-off
+records stand.
 
-## Release 1.4
+## Release 2.0
 
-This commit is release 1.4 of idetx, and it is signed off. It adds STATUS.IDLE (*idetx interface*,
-section IDLE; *idetx transmit integrity engine*, section Drain status) to release 1.3 as a metal-only
-change: its RTL, testbench, model and unit-bench changes are `eco/idle.patch`, applied to a copy under
-`build/eco/src`, since the frozen RTL stays as it is. `make idle-eco` checks that the rebuilt base
-equals run r24's stage by stage (`eco/base_hashes.txt`), connects 16 spare gates (8 NAND2, 5 NOR2,
-an OAI21 and 2 AO22) and moves one existing pin (the D input of `reg_rdata[2]`), then routes the 44
-changed nets in the database; the router moved 11 other nets, two clock leaf nets among them, and its
-rule check finds no violation that the base does not have. No cell is added, moved or resized; the
-wiring differs on M2 to M6 and V1 to V5 only.
+Release 2.0 folds STATUS.IDLE into the RTL, as release 1.4's patch made it, and recovers power on release
+1.4's outline, pin order, pin positions, edges and layers (*idetx closure report*, section Release 2.0):
 
-Run 23e: `make signoff-idle SIGNOFF_CORES=10 SIGNOFF_ARGS=--record` on the change of run 23d (stage
-inputs of commit 1ea0fb2, on run r24's base) ends **SIGNOFF PASS**: 30 checks pass, `frozen` among
-them (11 of 11 items: ports, pins, pin order, outline, clock tree, placement and base layers kept, M8,
-M9, V7 and V8 untouched), and `antenna`, `levels`, `faults` and `record` have nothing to judge (the run
-wrote its rows of `runs/signoff.csv`). `make own-checks-idle` (8 of 8) and `make gate-sim-idle` (24 of
-24, the IDLE tests among them) pass on the same database and netlist. The committed views of the
-change are under `views/idle/`. The run record is [runs/23](runs/23-idle-eco.rst).
+* each SRAM macro is clocked through a clock gate enabled by its chip enable, with `scan_en` as test
+  enable, sized in the flow to drive the macro's clock pin and balanced with the register leaves;
+* flops and clock gates are RVT from synthesis, and LVT only where a path needs it after the clock
+  tree; a recovery stage on the routed database moves LVT cells to RVT while the final ECO's margins
+  hold, and the ECO then moves no cell to LVT (it stops with an error if it would);
+* the spares are RVT, except the XOR2, which the dont-use list keeps LVT.
 
-The first whole sign-off of the change (run 23c) failed `routing` and `drc` with 23 corner and
-end-of-line spacing violations between the rerouted nets and held neighbours, from an earlier method
-that routed the change in a scratch session with every other wire held; the stage now routes in the
-database, and run 23e passed both.
+Each changed unit is proved equivalent to its release 1.4 version in `make test` (`tests/formal`:
+`sram_256x128_equiv`, `sram_256x64_equiv`, `descq_equiv`, `txbuf_equiv`, each with a planted fault
+that must fail), and each SRAM wrapper asserts that its gate is open whenever its macro is enabled.
 
-## Release 1.3
-
-Release 1.3 (commit 0283dee) is signed off. It adds 119 groups of spare cells to the
-base (*idetx transmit integrity engine*, section Spare cells): 13 LVT cells and a tie cell each,
-1.57% of the cell area, with every logic cell within 38.7 um of a spare of each kind. The RTL is
-release 1.2's. The figures come from the whole sign-off run r24: `make handoff-views` from an empty
-`build/` at commit c4bbae4, then `make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record` at commit
-bee6134, which adds the views of that build (no stage input changed, and every stage reported
-`up to date`). Run r24 ends **SIGNOFF PASS**: 29 checks pass, and `frozen`, `antenna`, `levels`,
-`faults` and `record` have nothing to judge (the run wrote `runs/signoff.csv`). The project's own
-checks, the spare-cell check among them, and `make gate-sim` pass in the same `make signoff`.
-`signoff/pending` is empty. The run record is [runs/22](runs/22-release-1.3.rst).
-
-Run r24b, a second build of c4bbae4 side by side with r24 from an empty folder, gave equal databases
-at every stage and equal views byte for byte, so release 1.4 can start from a base that rebuilds
-exactly.
+Run r28e: the recovery, ECO, final stage and hand-off views of 1da0682 on run r28's routed database (`make handoff-views`, every earlier stage up to date), then, at b27496d with those views committed, `signoff run signoff/idetx.toml -j 8 --record` and `make -j3 --keep-going check-floorplan own-checks check-views gate-sim power-report` side by side. It ends **SIGNOFF PASS**. The project's own checks (9 of 9), the floorplan and view checks, the gate-level bench with the kit's cell models (24 of 24) and the power report (7.550 mW at rest against the 10.791 mW target) pass on the same database and netlist. The run record is
+[runs/24](runs/24-release-2.0.rst).
 
 ## Targets and measured results
 
-Each figure names the run that made it. Sign-off run r24 ran on commit bee6134; the project's own
-checks ran on the same database in the same `make signoff`.
+Release 2.0 against release 1.4. Release 1.4's figures come from its sign-off at 3a18122 before the
+lock changed (power) and from run 23e (the rest); its power at rest from the project's power report on
+run r25's final database (`runs/power_1.4_baseline.txt`). Release 2.0's figures come from run r28e
+unless the row names another run.
 
-| target (specification) | limit | measured | run |
-| --- | --- | --- | --- |
-| output beats per 1000 cycles, sustained workload | 1000 | 1000 | r24 |
-| MAC latency, sustained workload | at most 11 | 7 | r24 |
-| MAC latency, back-to-back one-beat TLPs | at most 11 | 10 | r24 |
-| pass-through latency | exactly 2 | 2 | r24 |
-| testbench, coverage | every run passes; 90% lines and branches | 16 of 16 items; 100% lines, 99.7% branches | r24 |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90% (survivors 23, 95, 101) | r24 |
-| bench on the final netlist (gatesim) | passes | passes, 24 of 24 items | r24 |
-| final netlist equal to the synthesized netlist and the RTL | proved | equiv and rtl pass | r24 |
-| die area (frozen outline) | at most 44,430 um2 | 44,426 um2 (257.094 x 172.800 um) | r24 |
-| utilization | 40 to 55% | 50.42% | r24; `scripts/check_utilization.tcl` |
-| setup, func, SS / TT / FF (margin 8 ps at SS) | 0 or more | +12.0 / +255.6 / +310.7 ps | r24 |
-| hold, func and shift, SS / TT / FF (margin 4 ps) | 0 or more | +17.6 / +12.2 / +4.8 ps | r24 |
-| setup, shift mode, SS | 0 or more | +193.7 ps | r24 |
-| port-register skew from the mean | 50 ps | 35.1 ps at SS, 24.4 at TT, 21.8 at FF | r24 |
-| clock slew at TT | at most 60 ps | 47.3 ps | r24 |
-| data slew (margin 10 ps) | at most 320 ps | 288.8 ps at SS | r24 |
-| static IR drop at SS | at most 3% per rail | 2.43% VDD (15.3 mV), 2.10% VSS (13.2 mV) | r24 |
-| power, sustained workload | reported | 73.7 mW (macros an estimate) | r24 |
-| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | r24 |
-| committed views equal to the rebuilt ones | within 1% | 7 of 7, equal | r24 |
-| constraints (sdc, constrained, exceptions) | pass | pass | r24 |
-| spare cells: share of cell area, farthest logic cell from each kind | 1 to 2%, at most 40 um | 1.57% (119 groups), 38.7 um | r24 database, `scripts/check_spares.tcl` |
-| SLVT share of cells | at most 35% | 0% | r24 database, `scripts/check_slvt.tcl` |
-| hold cells | under 8% of cell area | 2.43% (2,898 cells) | r24 database, `scripts/check_hold_buffers.tcl` |
-| global-route overflow | zero on every layer | zero, 19.22% usage | r24 database, `scripts/check_overflow.tcl` |
-| scan chains | 15 on `clk` within 5%, 1 on `pclk`, each shifts | 849 to 850 flops, 71 on `pclk`, spares included; all 16 shift | r24 netlist, `scripts/scan_shift.sh` |
-| no unknown control output after reset (Icarus, four-state) | none | none | r24 run, `scripts/four_state.sh` |
-| gate-level bench with the kit's cell models | passes | passes, 24 of 24 runs | r24 netlist, `make gate-sim` |
-| builds of one commit from empty folders | equal | equal at every stage, views equal byte for byte | r24, r24b; `scripts/stage_hashes.sh` |
-
-### Release 1.4 (run 23e)
-
-Sign-off run 23e judged the change of run 23d (stage inputs of commit 1ea0fb2 on run r24's base);
-the project's own checks and `make gate-sim-idle` ran on the same database and netlist. Targets that
-the change cannot move (die area, cell count, utilization, SLVT share, hold cells, global-route
-overflow, chains) read as in run r24 and are not repeated.
-
-| target (specification) | limit | measured | run |
-| --- | --- | --- | --- |
-| output beats per 1000 cycles; MAC latency sustained and one-beat; pass-through | 1000; at most 11; exactly 2 | 1000; 7 and 10; 2 | 23e |
-| testbench (patched), coverage | every run passes; 90% lines and branches | 16 of 16 items; 100% lines, 99.7% branches | 23e |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90% (survivors 23, 95, 101) | 23e |
-| bench on the synthesized and the final netlist (gatesim) | passes | 24 of 24 items | 23e |
-| final netlist equal to the patched RTL | proved | equiv and rtl pass | 23e |
-| frozen: ports, pins, pin order, outline, clock tree, placement, base layers; M8, M9, V7, V8 | no change | 11 of 11 items unchanged; 0 cells added, removed, resized or moved | 23e |
-| setup, func, SS / TT / FF (margin 8 ps at SS) | 0 or more | +12.0 / +255.6 / +309.2 ps | 23e |
-| hold, func and shift, SS / TT / FF (margin 4 ps) | 0 or more | +17.6 / +12.1 / **+3.3** ps (under the margin, see Open) | 23e |
-| setup, shift mode, SS | 0 or more | +193.6 ps | 23e |
-| port-register skew from the mean | 50 ps | 35.1 ps at SS, 24.5 at TT, 21.8 at FF | 23e |
-| clock slew at TT; data slew (margin 10 ps) | at most 60 ps; at most 320 ps | 47.3 ps; 288.9 ps at SS | 23e |
-| static IR drop at SS | at most 3% per rail | 2.43% VDD, 2.10% VSS | 23e |
-| power, sustained workload | reported | 73.7 mW (macros an estimate) | 23e |
-| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 23e |
-| committed views (`views/idle/`) equal to the rebuilt ones | within 1% | 7 of 7, equal | 23e |
-| spare cells left free: ties, open outputs, distance | every unused spare tied and unloaded | 16 taken, the rest tied and unloaded | 23d database, `make own-checks-idle` |
-| own checks on the changed layout | pass | 8 of 8 | 23d database, `make own-checks-idle` |
-| gate-level bench with the kit's cell models, IDLE tests included | passes | 24 of 24 runs | 23d netlist, `make gate-sim-idle` |
+| target (specification) | limit | release 1.4 | release 2.0 | run |
+| --- | --- | --- | --- | --- |
+| power at rest at SS, the project's report (macros' Liberty power, without the stated 20 mW) | at most 40% of release 1.4's, 10.791 mW | 26.978 mW | 7.550 mW (28.0%) | r28e; `make power-report` |
+| leakage, `leakage_power_mw` (sign-off goal) | at most 1.517 mW | 1.686 mW | 1.384 mW | r28e |
+| power on the sustained workload, `power_mw` (sign-off goal) | at most 70.0 mW | 73.74 mW | 64.61 mW | r28e |
+| power by part: clock, sequential, combinational, macro (sign-off) | reported | 8.81, 9.73, 14.65, 40.55 mW | 8.56, 8.83, 15.39, 31.83 mW | r28e |
+| internal, switching (sign-off) | reported | 37.80, 14.25 mW | 28.85, 14.38 mW | r28e |
+| output beats per 1000 cycles; MAC latency sustained and one-beat; pass-through | 1000; at most 11; exactly 2 | 1000; 7 and 10; 2 | 1000; 7 and 10; 2 | r28e |
+| testbench, coverage | every run passes; 90% lines and branches | 16 of 16; 100%, 99.7% | 16 of 16; 100%, 99.7% | r28e |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% | 96.7% and 90% (survivors 23, 95, 101) | r28e |
+| bench on the final netlist (gatesim); equivalence to the RTL | passes; proved | 24 of 24; pass | 24 of 24; equiv and rtl pass | r28e |
+| setup, func, SS / TT / FF (margin 8 ps at SS) | 0 or more | +12.0 / +255.6 / +309.2 ps | +10.1 / +186.4 / +253.4 ps | r28e |
+| hold, func and shift, SS / TT / FF (margin 4 ps) | 0 or more | +17.6 / +12.1 / +3.3 ps | +17.2 / +8.6 / +2.1 ps | r28e |
+| setup, shift mode, SS | 0 or more | +193.6 ps | +210.9 ps | r28e |
+| port-register skew from the mean | 50 ps | 35.1 ps | 39.5 ps | r28e |
+| clock slew at TT | at most 60 ps | 47.3 ps | 46.8 ps | r28e |
+| static IR drop at SS | at most 3% per rail | 2.43% | 1.93% (12.1 mV) | r28e |
+| wire length, vias | reported | 725,505 um, 826,202 | 747,496 um, 853,797 | r28e |
+| placed cells, cell area, utilization | 40 to 55% | 76,512, 12,168 um2, 50.4% | 78,026, 12,422 um2, 51.0% | r28e |
+| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | r28e |
+| die, outline and pins | release 1.4's | 257.094 x 172.800 um | equal; the abstract equals release 1.4's byte for byte | r28 views |
+| committed views equal to the rebuilt ones | within 1% | 7 of 7 | 7 of 7, equal | r28e |
+| SRAM paths, SS setup and FF hold, every macro pin group (own check) | 8 ps and 4 ps | not measured (no gates) | setup +12.4 ps (u_txb1 wd_in), hold +6.1 ps (u_txb0 wd_in); gate enables +30.9 ps setup (u_txb2) | r28e; `scripts/check_macro_paths.tcl` |
+| spare cells: share, farthest logic cell (own check) | 1 to 2%, at most 40 um | 1.57%, 38.7 um | 1.59% (123 groups), 29.7 um | r28e; `scripts/check_spares.tcl` |
+| SLVT share; hold cells (own checks) | at most 35%; under 8% of cell area | 0%; 2.43% | 0%; 2.39% of cell area (2,914 cells) | r28e |
+| global-route overflow (own check) | zero | zero | zero, 19.7% usage | r28 groute; `scripts/check_overflow.tcl` |
+| scan chains (own check) | 15 on `clk` within 5%, 1 on `pclk`, each shifts | 849 to 850, 71; all 16 shift | 850 to 851 flops on `clk`, 71 on `pclk`, spares included; all 16 shift | r28e; `scripts/scan_shift.sh` |
+| no unknown control output after reset (four-state Icarus run) | none | none | none | r28e; `scripts/four_state.sh` |
+| gate-level bench with the kit's cell models | passes | 24 of 24 | 24 of 24 runs | r28e; `make gate-sim` |
+| builds of one commit from empty folders | equal | equal at every stage (r24, r24b) | r26 and r26b equal at all seven stages to routing (d44a476); r28 and r28b equal at all six stages to global route (76dc8da) | `scripts/stage_hashes.sh` |
 
 ## Closed and open
 
-Closed since release 1.3 (run r24):
+Closed in release 2.0:
 
-* **Release 1.4**: STATUS.IDLE as a metal-only change, signed off (run 23e), with the project's own
-  checks and the gate-level bench on the changed layout; `make signoff` now builds and signs off both
-  releases, and `make signoff-release-1.3` and `make signoff-release-1.4` each one.
-
-Closed in release 1.3 (run r24):
-
-* **Spare cells**: the base holds 119 spare groups, measured by `scripts/check_spares.tcl` in the
-  project's own checks (which `scripts/check_spares_faults.sh` shows failing on six planted faults),
-  with every release 1.2 target and margin kept (setup +12.0 ps at SS, hold +4.8 ps at FF, data slew
-  31.2 ps under the limit).
+* **STATUS.IDLE in the RTL**: release 1.4's patch folded into `rtl/`, `tb/`, `model/` and `tests/`;
+  `signoff run --only lock` passes on main, and the bench and gate-level bench pass on release 2.0.
+* **Power**: every power target of release 2.0 is met in run r28e: 7.550 mW at rest (28.0% of release 1.4's 26.978 mW), `leakage_power_mw` 1.384 mW (goal 1.517) and `power_mw` 64.61 mW (goal 70.0).
+* **Threshold-voltage plan and recovery**: flops, clock gates and spares RVT from synthesis; the
+  recovery stage of run r28e moved 5,150 cells to RVT, and its ECO moved none to LVT. Cells by
+  threshold voltage and kind are in each stage's `vt_cells_*.rpt` and in the closure report.
+* **The 126 router markers of run 23**: false, made by the checker's tiles (run record
+  `runs/markers_126.txt`); the metal-only flow's rule check now counts only violations that both its
+  own and a half-tile-moved tiling report, and is seen failing on a planted wire.
+* **Pins** stay at release 1.4's positions (`flow/pin_positions.txt`), and the abstract equals release
+  1.4's byte for byte.
 
 Open:
 
-* Hold at FF in release 1.4 is +3.3 ps, under the 4 ps margin that closure aimed at (sign-off's
-  limit is 0), on the input path from `tl_data[150]` to `s1_data[150]`, whose cells and wires the
-  change did not touch. The input budgets count from a register clock pin near the mean clock arrival;
-  the two rerouted clock leaf nets moved the mean by 0.02 ps, and sign-off then took a register whose
-  clock arrives 1.5 ps earlier at FF as the reference (run record runs/23, section Sign-off of release
-  1.4). Release 1.3 had +4.8 ps on the same path. A spare buffer in the path would add delay without a
-  new cell; it was not done.
-* `make signoff` in one command from an empty `build/` was not run whole. Run r25 rebuilt the base
-  from an empty `build/` (`make handoff-views` at d51bff6): all nine stages equal run r24's hashes
-  and the seven committed views equal byte for byte. Its sign-off of release 1.3 was stopped for
-  memory (run r24 signed off equal stages), and `make signoff-release-1.4 IDLE_THREADS=12` at 0e5a2ee
-  on it gave a change equal to run 23d's byte for byte (DEF, netlist, reports; `scripts/stage_hashes.sh`
-  on the idle stage), and its sign-off ends SIGNOFF PASS (31 passed, `record` within 2% of run 23e's
-  figures, equal slacks); in the same `make`, `check-views-idle` and `own-checks-idle` (8 of 8) passed,
-  and `gate-sim-idle` had passed 22 of its 24 runs, with the two `test=rate` runs still going, when this
-  was written.
+* **Hold at FF: +2.1 ps**, under the 4 ps margin that release 2.0 aims at (sign-off's limit is 0),
+  on the scan-in pin of `u_lane_odd.leaf_product[0][477]`, fed from `rxf_out_data[51]` over a bare wire
+  between two RVT flops clocked 51 ps apart at FF (run r28e). The ECO's VT swaps cannot add delay
+  there; a delay cell at the pin (a spare buffer by a metal-only change, or a larger scan-in hold
+  margin in the flow) would. The run r28 of the commit before the ECO's clock-leaf repair ended
+  SIGNOFF FAIL at -0.15 ps on the same pin.
+* **`make signoff` in one command from an empty `build/`** was not run whole for release 2.0. Run r28b
+  built 76dc8da from empty to global route, equal to run r28 at every stage; run r28 went on from
+  placement, and run r28e reran the recovery, ECO, final stage and views on r28's routes at 1da0682,
+  then ran `signoff run signoff/idetx.toml -j 8 --record` and the project's checks (`make -j3
+  check-floorplan own-checks check-views gate-sim power-report`) side by side, as two commands. Their
+  stages took 109 minutes in all (synthesis to global route 44 minutes in r28b, routing 42 in r28,
+  recovery to views 24 in r28e), sign-off 37 minutes and the checks 29 minutes,
+  about about 2 h 55 min in all. The twin comparison covers the stages to global route only.
+* **Gates ahead of a unit's gates** (clock at rest) were not added; see the closure report, section
+  Release 2.0, What limits further recovery.
+* **Proofs against release 1.4** cover the four changed units with their macro models; the top level is
+  argued, not proved (the lanes load H-power read data only in the cycle after a table read), and no
+  proof runs with `scan_en` high.
+* **The global-route stage's `fix_endpoint_hold` at 12 ps** ended OpenROAD on signal 11 (run r28's
+  first attempt); it stays at 2 ps, with hold repair at 12 ps in its place.
+* **Leakage at rest**: the project's report gives a larger leakage at SS than sign-off's
+  `leakage_power_mw` (1.890 against 1.686 mW on release 1.4); the difference was not investigated.
 * Mutant 95 (the release queue holding two MACs) is neither reached in simulation nor proved
-  unreachable: directed runs, a whole-core search and a proof on the transmit buffer alone with
-  stated input rules were tried (tb/README.rst, section Mutants).
-* The worst setup path at SS (+12.0 ps) ends at a data input of an SRAM macro, whose timing view is
-  typical only, so that figure is an estimate.
+  unreachable (tb/README.rst, section Mutants).
+* Every path through an SRAM macro is an estimate, since the macros' timing views are typical only.
 
 ## Building
 
@@ -181,28 +139,29 @@ committed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, unit benches, the four-state Icarus run, `signoff run --only lock,design,bench,coverage,mutants`, release 1.4's patched testbench through `--only lock,design,bench`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
-| `make signoff` | both releases: `make signoff-release-1.3`, then `make signoff-release-1.4`; either failure fails it |
-| `make signoff-release-1.3` | every stage to GDS, the hand-off views, the whole `signoff run signoff/idetx.toml` and the project's own checks (`check-floorplan`, `own-checks`, `check-views`, `gate-sim`) |
-| `make signoff-release-1.4` | the base through `make final`, the change (`make idle-eco`), its hand-off views, the whole `signoff run signoff/idetx-idle.toml` and the project's checks on the changed layout (`check-views-idle`, `own-checks-idle`, `gate-sim-idle`) |
+| `make ci` | the test command: model self-test, unit benches, proofs, the four-state Icarus run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
+| `make test` | the model self-test, unit benches, the proofs under `tests/formal` (the release 1.4 equivalence proofs among them) and the four-state Icarus run |
+| `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run signoff/idetx.toml`, then the project's own checks three at a time (`check-floorplan`, `own-checks`, `check-views`, `gate-sim`, `power-report`); either failure fails it |
+| `make synth` ... `make final` | the flow, one database a stage under `build/flow/` (synth, floorplan, place, scan, clock, groute, route, recover, eco, final); each stage reruns only when the content of its inputs changes |
 | `make handoff` | the hand-off views of the final database under `build/flow/handoff/` and their checks; `make views` copies the abstract and the timing models into `views/` |
-| `make synth` ... `make final` | the flow, one database a stage under `build/flow/` (synth, floorplan, place, scan, clock, groute, route, eco, final); each stage reruns only when the content of its inputs changes |
+| `make power-report` | power at rest and leakage by threshold voltage and kind on the final database (`build/power/power.rpt`), failing over the target of 10.791 mW at rest; `make power-report-faults` shows its checks failing on planted faults |
+| `make own-checks` | the project's checks on the final layout: SLVT share, hold cells, overflow, utilization, clock skew, SRAM paths and gate enables, spares, four-state run, scan shift |
 | `make ir-estimate` | the flow's static IR estimate of the grid on the placed database |
-| `make check-spares-faults` | the spare-cell check on six faults planted in copies of the final database |
-| `make eco-src`, `make eco-synth` | release 1.4's sources: `eco/idle.patch` applied to a copy under `build/eco/src`, and that copy synthesized |
-| `make idle-eco` | release 1.4's metal-only change on the base's final database, under `build/flow/idle/` |
-| `make handoff-views-idle`, `make views-idle` | release 1.4's hand-off views under `build/flow/handoff_idle/`; `make views-idle` checks them and copies the abstract and the timing models into `views/idle/` |
-| `make signoff-idle` | sign-off of release 1.4 alone (`signoff/idetx-idle.toml`) |
+| `make check-spares-faults` | the spare-cell check on planted faults in copies of the final database |
+| `make metal-eco ECO_CHANGE=eco/NAME.tcl` | a metal-only change on the spare cells of a built base, held to the base's stage hashes (`eco/base_hashes.txt`); `make metal-eco-fault` shows its rule check finding a planted wire |
 
-`THREADS` (8) pins the stages up to global route, `ROUTE_THREADS` (14) detailed routing and
-`ECO_THREADS` (14) the ECO. At these counts two builds of one commit gave equal databases at every
+`THREADS` (8) pins the stages up to global route, `ROUTE_THREADS` (14) detailed routing,
+`RECOVER_THREADS` (8) the recovery and `ECO_THREADS` (14) the ECO. At these counts two builds of one commit gave equal databases at every
 stage on one machine, whose kernel reports `Intel(R) Xeon(R) Processor @ 2.00GHz` with fma, avx2 and
-avx512f (runs r22 and r22b of release 1.2, r24 and r24b of release 1.3);
+avx512f (runs r22 and r22b of release 1.2, r24 and r24b of release 1.3; for release 2.0, r26 and r26b to
+routing and r28 and r28b to global route, the stages that both builds of each pair ran);
 `scripts/stage_hashes.sh BUILD_A BUILD_B` compares two builds stage by stage. A clean-checkout run of
 d78c884 (release 1.2) on a machine whose kernel reports AMD EPYC (avx2 and fma, no avx512f) also
 repeated run r23: its synthesis, floorplan and placement hashes equal run r22's, its global-route and
 ECO figures equal r23's, and its abstract and six timing models equal the committed views byte for
 byte; that run ended SIGNOFF PASS in 108 minutes. Builds at other thread counts were not compared,
-and the committed views equal only a build that repeats this one. A whole `make signoff` from an empty `build/` takes about three hours on 15
-cores, most of it in detailed routing, sign-off and `make gate-sim`. The run records are in
+and the committed views equal only a build that repeats this one. `make signoff` of 3a18122 from a clean checkout and an empty `build/` took 4 h 32 min on 15 cores for
+both releases 1.3 and 1.4. For release 2.0 the pieces measured in runs r28b, r28 and r28e add up to
+about 2 h 55 min on 15 cores (stages 109 minutes, sign-off 37, the project's checks 29, most of them
+in the gate-level bench); no single run of the whole command was timed. The run records are in
 [runs/](runs/runs.csv).
