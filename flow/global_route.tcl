@@ -162,9 +162,29 @@ check_placement -verbose
 # ran for over 15 minutes; the first full route took about one.
 tee -file $build_dir/$stage/overflow.rpt \
   [list global_route -congestion_report_file $build_dir/$stage/congestion.rpt -verbose]
+estimate_parasitics -global_routing
+
+# delay cells on scan-in pins that the new route leaves within the margin
+# The route from scratch moves the hold estimates: in run r28 no scan-in pin
+# was within 12 ps before it, and the fast corner's hold was +1.3 ps after it. The
+# worst, u_lane_odd.leaf_product[0][477]/SI, ended at +2.1 ps in sign-off of run
+# r28e: a direct wire from an ungated RVT launching flop, on an RVT leaf, to a
+# flop behind a clock gate 49 ps later, so the final ECO had no cell to swap.
+# Such pins get their delay cells here on the new routes, and only the nets
+# that the cells and legalization touch are routed again, each time with the
+# congestion report appended to the stage's overflow report.
+proc reroute_changed {} {
+  global build_dir stage
+  tee -file $build_dir/$stage/overflow.rpt -append {global_route -end_incremental -verbose}
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+fix_scan_hold 12 reroute_changed
+tee -file $build_dir/$stage/overflow.rpt -append {global_route -end_incremental -verbose}
+estimate_parasitics -global_routing
 
 # figures
-estimate_parasitics -global_routing
 report_corners $stage
 report_cell_figures $stage
 report_design_area
