@@ -45,6 +45,7 @@ set slew_lvt [vt_repair_slew $eco_slew_margin]
 set to_lvt [expr {$slew_lvt + [vt_repair_setup $eco_setup_margin 4]}]
 set to_rvt [vt_repair_hold $eco_hold_margin $eco_setup_margin 4]
 incr to_rvt [vt_repair_hold_leaf $eco_hold_margin $eco_setup_margin]
+incr to_lvt [vt_repair_hold_capture $eco_hold_margin $eco_setup_margin]
 vt_write_swaps $build_dir/$stage/vt_swaps.txt
 puts [format "eco: %d cells to LVT, %d to RVT; setup WNS slow %.1f ps, hold WNS slow %.1f, fast %.1f ps" \
   $to_lvt $to_rvt [vt_worst slow max] [vt_worst slow min] [vt_worst fast min]]

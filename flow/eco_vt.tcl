@@ -415,6 +415,99 @@ proc vt_repair_hold_leaf {hold_margin setup_margin} {
   return $swapped
 }
 
+# the sequential cells and macros that a clock cell drives, through the
+# buffers and inverters below it
+proc vt_clock_sinks {inst} {
+  set sinks {}
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+          set sink [$load instance]
+          if {[regexp {^(BUF|INV|CKINV)} [[vt_master $sink] getName]]} {
+            lappend next $sink
+          } else {
+            lappend sinks $sink
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+# hold: a path end that stays within the margin after vt_repair_hold and
+# vt_repair_hold_leaf gets the nearest RVT cell on its capturing flop's clock
+# path, a buffer or a clock gate at most four cells up, swapped to LVT, which
+# clocks that cell's registers a few ps earlier. The swap stays only if the
+# end's hold rises, every input of the registers below the cell keeps its
+# setup slack above the setup margin, and their outputs and inputs keep their
+# hold slack above the hold margin or where it was. A cell four levels up
+# drives a few dozen registers, so the mean register arrival, from which the
+# port budgets count, moves by far under 0.1 ps.
+# In run r29 the chain hop from rxf_out_data[51] to the scan-in pin of
+# u_lane_odd.leaf_product[0][477] stayed at +1.6 ps at FF with its launching
+# leaf already RVT; the flop is clocked behind an RVT clock gate 49 ps after
+# the launching flop.
+proc vt_repair_hold_capture {hold_margin setup_margin} {
+  set swapped 0
+  dict for {endpoint insts} [vt_path_ends min {slow fast} $hold_margin] {
+    set before [vt_hold_at [list $endpoint]]
+    if {$before >= $hold_margin || [$endpoint is_top_level_port]} continue
+    set clock_pin [get_pins -quiet [get_full_name [$endpoint instance]]/CLK]
+    if {$clock_pin eq ""} continue
+    set pin $clock_pin
+    for {set level 0} {$level < 4 && $before < $hold_margin} {incr level} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} break
+      set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+      if {$driver eq "" || [$driver is_top_level_port]} break
+      set cell [$driver instance]
+      set master [[vt_master $cell] getName]
+      if {![regexp {^(BUF|ICG)} $master]} break
+      set pin [lindex [get_pins -of_objects $cell -filter "direction == input && name != ENA && name != SE"] 0]
+      set twin [vt_twin $master L]
+      if {$twin eq "" || [[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+      set sinks [vt_clock_sinks $cell]
+      set pins {}
+      foreach sink $sinks {
+        lappend pins {*}[get_pins -of_objects $sink]
+      }
+      set hold_before [vt_hold_at $pins]
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      set after [vt_hold_at [list $endpoint]]
+      set setup 1e9
+      foreach sink $sinks {
+        foreach input [get_pins -of_objects $sink -filter "direction == input"] {
+          set slack [get_property $input slack_max]
+          if {[string is double -strict $slack]} {
+            set setup [expr {min($setup, $slack)}]
+          }
+        }
+      }
+      set hold_after [vt_hold_at $pins]
+      if {$after > $before && $setup >= $setup_margin
+          && ($hold_after >= $hold_margin || $hold_after >= $hold_before)} {
+        lappend ::vt_swaps [list $cell $master $twin]
+        incr swapped
+        puts [format "eco vt: hold at %s from %.1f to %.1f ps, capture clock %s to LVT (%d registers)" \
+          [get_full_name $endpoint] $before $after [get_full_name $cell] [llength $sinks]]
+        set before $after
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        puts [format "eco vt: hold at %s stays at %.1f ps, capture clock %s kept (setup %.1f ps)" \
+          [get_full_name $endpoint] $before [get_full_name $cell] $setup]
+      }
+    }
+  }
+  return $swapped
+}
+
 # write the swaps, one line each: instance, master before, master after
 proc vt_write_swaps {file} {
   set out [open $file w]

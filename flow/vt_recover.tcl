@@ -30,6 +30,7 @@ for {set round 0} {$round < 3} {incr round} {
   vt_repair_setup $eco_setup_margin 4
   vt_repair_hold $eco_hold_margin $eco_setup_margin 4
   vt_repair_hold_leaf $eco_hold_margin $eco_setup_margin
+  vt_repair_hold_capture $eco_hold_margin $eco_setup_margin
   set pending [vt_lvt_pending $eco_setup_margin $eco_slew_margin]
   puts "recover: repair round $round, [dict size $pending] cells the ECO would still move to LVT"
   if {![dict size $pending]} break
