@@ -4,15 +4,15 @@ idetx closure report
 
 idetx, the transmit integrity engine of the host port, is hardened as one flat level in ASAP7 at 1.0 GHz,
 with seven SRAM macros, 123 spare-cell groups and about 78,000 placed cells on a die of 257.094 x
-172.800 um. Release 2.0 (`Release 2.0 (run r28e)`_) folds STATUS.IDLE into the RTL and recovers power
-on release 1.4's outline and pins; its sign-off run r28e ends SIGNOFF PASS. The sections after it keep
+172.800 um. Release 2.0 (`Release 2.0 (run r30)`_) folds STATUS.IDLE into the RTL and recovers power
+on release 1.4's outline and pins; its build from an empty ``build/`` in one ``make signoff``, run r30, ends SIGNOFF PASS. The sections after it keep
 the figures of release 1.3 (run r24, SIGNOFF PASS) and of release 1.4, which added STATUS.IDLE to that
 layout as a metal-only change (run 23e, SIGNOFF PASS). The SRAM macros come with typical-only views, so
 every timing path through a macro, the macro power and the IR drop are estimates, and they are marked as
 such where they appear.
 
-Release 2.0 (run r28e)
-======================
+Release 2.0 (run r30)
+=====================
 
 Release 2.0 folds STATUS.IDLE into the RTL, as release 1.4's patch made it (*idetx transmit integrity
 engine*, section Status), and recovers power on release 1.4's outline, pin order, pin positions, edges,
@@ -43,71 +43,73 @@ Spares
    25 to 30% slower for a later fix (*idetx transmit integrity engine*, section Spare cells).
 
 
-Run r28e is the ECO rerun of run r28's routed database at 1da0682 (recovery, ECO, final stage and
-hand-off views; the stages to routing are run r28's, copied into a new folder), signed off by
-``signoff run signoff/idetx.toml -j 8 --record`` at b27496d, which adds its views. The project's own checks
-ran on the same database. The power at rest is the project's report on r28e.
+Run r30 is ``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` on a clean clone of 669ff2a with an
+empty ``build/``: every stage, the views, the whole sign-off and then the project's own checks and power
+report, in one command (3 h 4 min on 15 cores). Run r29 built the same stage inputs in pieces and is
+equal to it at every stage (run record *Release 2.0: hold at FF and the build in one command, runs r29
+and r30*). Run r28e, the first sign-off of release 2.0, had +2.1 ps of hold at FF; see `How release 2.0
+closed`_.
 
-.. list-table:: Release 2.0 against release 1.4 (sign-off at 3a18122 and run 23e; run r28e)
+.. list-table:: Release 2.0 against release 1.4 (sign-off at 3a18122 and run 23e; run r30)
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
      - release 1.4
-     - release 2.0 (r28e)
+     - release 2.0 (r30)
    * - verdict
      - PASS (23e)
      - SIGNOFF PASS
    * - ``power_mw`` on the workload (goal at most 70.0)
      - 73.74 mW
-     - 64.61 mW
+     - 64.62 mW
    * - internal, switching, leakage
      - 37.80, 14.25, 1.686 mW
-     - 28.85, 14.38, 1.384 mW
+     - 28.85, 14.39, 1.384 mW
    * - clock, sequential, combinational, macro
      - 8.81, 9.73, 14.65, 40.55 mW
-     - 8.56, 8.83, 15.39, 31.83 mW
+     - 8.56, 8.83, 15.40, 31.83 mW
    * - power at rest at SS (project's report, target at most 10.791 mW)
      - 26.978 mW (r25)
-     - 7.550 mW (r28e)
+     - 7.550 mW (r30)
    * - at rest: sequential, combinational, clock, macro
      - 1.918, 0.501, 4.828, 19.732 mW
-     - 1.558, 0.486, 4.604, 0.902 mW
+     - 1.558, 0.486, 4.603, 0.902 mW
    * - leakage at SS by kind (project's report): flops, clock tree, clock gates, XOR, spares, other, macros
      - 307.0, 158.7, 14.5, 395.0, 16.2, 96.2, 902.3 uW
-     - 49.3, 158.3, 6.9, 395.8, 4.4, 87.2, 902.3 uW
+     - 49.2, 158.5, 6.9, 395.8, 4.4, 87.5, 902.3 uW
    * - cells LVT / RVT
      - 39,352 / 37,160 (r25)
-     - 21,433 / 56,593
+     - 21,454 / 56,585
    * - setup, func, SS / TT / FF
      - +12.0 / +255.6 / +309.2 ps
-     - +10.1 / +186.4 / +253.4 ps
+     - +10.1 / +185.6 / +254.7 ps
    * - hold, SS / TT / FF
      - +17.6 / +12.1 / +3.3 ps
-     - +17.2 / +8.6 / +2.1 ps
+     - +30.5 / +16.4 / +6.0 ps
    * - setup, shift, SS
      - +193.6 ps
-     - +210.9 ps
+     - +207.8 ps
    * - macro paths: worst setup at SS, worst hold at FF (``check_macro_paths``)
      - not measured
-     - setup +12.4 ps (u_txb1 wd_in), hold +6.1 ps (u_txb0 wd_in); gate enables +30.9 ps setup (u_txb2)
+     - setup +11.9 ps (u_txb1 wd_in), hold +6.0 ps (u_txb0 wd_in); gate enables +43.3 ps setup (u_txb2)
    * - port-register skew; clock slew at TT
      - 35.1 ps; 47.3 ps
-     - 39.5 ps; 46.8 ps
+     - 39.1 ps; 48.0 ps
    * - IR drop (worst rail)
      - 2.43%, 15.3 mV
-     - 1.93%, 12.1 mV
+     - 1.93%, 12.2 mV
    * - wire length (sign-off); vias
      - 725,505 um; 826,202
-     - 747,496 um; 853,797
+     - 747,618 um; 853,542
    * - placed cells; cell area; hold cells
      - 76,512; 12,168 um2; 2.43%
-     - 78,026; 12,422 um2; 2.39% of cell area (2,914 cells)
+     - 78,039; 12,423 um2; 2.40% of cell area (2,927 cells)
    * - DRC, LVS, router violations
      - 0, pass, 0
      - 0, pass, 0
 
-.. list-table:: Cells by kind and threshold voltage, LVT / RVT, at the end of each stage (run r28e; place to route are run r28's)
+.. list-table:: Cells by kind and threshold voltage, LVT / RVT, at the end of each stage (run r30)
    :header-rows: 1
    :widths: 16 12 12 12 12 12 12 12
 
@@ -140,7 +142,7 @@ ran on the same database. The power at rest is the project's report on r28e.
      - 2,593 / 2
      - 199 / 342
      - 17,579 / 0
-     - 2,914 / 0
+     - 2,927 / 0
      - 123 / 1,603
      - 2,508 / 37,464
    * - route
@@ -148,25 +150,26 @@ ran on the same database. The power at rest is the project's report on r28e.
      - 2,593 / 2
      - 199 / 342
      - 17,579 / 0
-     - 2,914 / 0
+     - 2,927 / 0
      - 123 / 1,603
      - 2,508 / 37,464
    * - recover
-     - 275 / 12,424
-     - 2,587 / 8
-     - 199 / 342
+     - 271 / 12,428
+     - 2,590 / 5
+     - 200 / 341
      - 17,579 / 0
-     - 73 / 2,841
+     - 68 / 2,859
      - 123 / 1,603
-     - 597 / 39,375
+     - 623 / 39,349
    * - eco
-     - 275 / 12,424
-     - 2,587 / 8
-     - 199 / 342
+     - 271 / 12,428
+     - 2,590 / 5
+     - 200 / 341
      - 17,579 / 0
-     - 73 / 2,841
+     - 68 / 2,859
      - 123 / 1,603
-     - 597 / 39,375
+     - 623 / 39,349
+
 
 How release 2.0 closed
 ----------------------
@@ -216,8 +219,24 @@ launching flop to RVT where a hold end stays within the margin with nothing left
 if the end's hold rises and no pin of that leaf's flops falls under the margins (``vt_repair_hold_leaf``
 in ``flow/eco_vt.tcl``). In run r28e it took 6 leaves to RVT in two rounds: the scan-in pin went from -0.2 to +2.0 ps at
 FF, ``desc_stream[1]`` from 3.5 to 5.8 ps, and three data inputs of ``u_txb0`` from 4.2 to 5.7 ps up to
-6.1 to 8.1 ps. In the table below the clock tree's RVT cells are these 6 and 2 that it had from the clock
-stage.
+6.1 to 8.1 ps. In run r30 it took 3 leaves to RVT, so the clock tree's RVT cells in the table below are
+these 3 and 2 that it had from the clock stage.
+
+Run r28e was signed off with that +2.1 ps (SIGNOFF PASS, whose limit is 0), under the 4 ps margin of
+release 1.4. Its ECO read +2.1 ps as well, so the flow's timing agreed with sign-off's; the margin had
+gone before it. The global-route stage put its delay cells on scan-in pins before its final route from
+scratch, and after that route the fast corner read +1.3 ps. Commit aba0d65 runs them again on the final
+routes and routes only the nets that they touch (run r29: 13 delay cells, 227 nets, no overflow). The
+pin of r28e was not among them: it had over 12 ps on the new global routes and lost it in detailed
+routing, where the clock wires change, and the recovery and ECO ended it at +1.6 ps with nothing left to
+swap on the launching side. Commit c972a36 therefore repairs from the capturing side too
+(``vt_repair_hold_capture``): the nearest RVT buffer or clock gate on the capturing flop's clock path
+goes to LVT if the end's hold rises, every input of the registers below it keeps 10 ps of setup, and
+their pins keep 6 ps of hold or what they had. In run r29 the clock gate
+``u_lane_odd.u_stage1_gate.u_icg_clone15`` (19 registers) went to LVT and the pin rose from +1.5 to
++6.2 ps; the worst hold at FF is now +6.0 ps, on a data input of ``u_txb0``, and setup at SS stays at
++10.1 ps. The ECO after the recovery moved no cell. Run r30 built that commit from an empty
+``build/`` in one ``make signoff`` and gave the same databases and figures.
 
 The 126 router markers
 ----------------------
@@ -243,18 +262,18 @@ What limits further recovery
 * The XOR, XNOR and half-adder cells: 17,579 of them, all LVT, 395.8 uW of leakage at SS, the largest
   share of the logic's. Their RVT versions are on the dont-use list because the kit's fast-corner
   Liberty gives them arcs that its slow one lacks (run record 1).
-* The clock tree: 2,587 buffers and inverters stay LVT (158.2 uW at SS). The clock stage builds and
+* The clock tree: 2,590 buffers and inverters stay LVT (158.4 uW at SS). The clock stage builds and
   balances the tree in LVT, and the port budgets are taken from its mean arrival, so the recovery does
-  not swap it (the hold repair above takes single leaves to RVT). An RVT tree would be slower at every
+  not swap it (the hold repair above takes single leaves to RVT, and one clock gate to LVT). An RVT tree would be slower at every
   leaf and would have to be built and balanced so.
 * The clock at rest. The tree ahead of the gates and the ungated registers draw most of the power left
-  at rest (4.604 mW in the clock group, of 7.550 mW). The 288 pass-through registers run on by
+  at rest (4.603 mW in the clock group, of 7.550 mW, run r30). The 288 pass-through registers run on by
   specification, and 1,468 registers are clocked at rest. Gates ahead of a unit's gates (the GHASH
   lanes, for example, whose registers hold at rest) were not added: the target at rest is met without
   them, and the extra level of insertion delay would fall on gated subtrees that already come late,
   such as ``u_ghash_acc.u_mac_gate``, behind which the worst setup paths of runs r27 and r28 start.
   This stays open for a later release.
-* The LVT flops, clock gates and other logic left after the recovery: 275 flops, 199 clock gates, 73 hold cells and 597 other cells, on paths that the
+* The LVT flops, clock gates and other logic left after the recovery: 271 flops, 200 clock gates, 68 hold cells and 623 other cells, on paths that the
   ECO's margins hold there.
 
 Final figures (run r24)
@@ -969,11 +988,11 @@ fails.
 Open items
 ==========
 
-Release 2.0 (run r28e) ends SIGNOFF PASS with ``signoff/pending`` empty. Its hold at FF is +2.1 ps, under
-the 4 ps margin that it aims at, on the chain hop from ``rxf_out_data[51]`` to the scan-in pin of
-``u_lane_odd.leaf_product[0][477]``; a delay cell at the pin would restore it (see `Release 2.0 (run
-r28e)`_). ``make signoff`` of release 2.0 was run in pieces, not whole from an empty ``build/``, and the
-twin comparison covers the stages to global route. The items below are those of releases 1.3 and 1.4.
+Release 2.0 (run r30, ``make signoff`` from an empty ``build/`` in one command) ends SIGNOFF PASS with
+``signoff/pending`` empty, with +6.0 ps of hold at FF and +10.1 ps of setup at SS, and the project's
+checks pass in the same command. Clock gates ahead of the units' gates were not added (see `What
+limits further recovery`_); the proofs against release 1.4 cover the four changed units, not the top
+level, and none runs with ``scan_en`` high. The items below are those of releases 1.3 and 1.4.
 
 The pending list is empty after runs r24 and 23e. Setup, hold and data slew keep the margins that the closure
 work aimed at (8 ps, 4 ps and 10 ps): +12.0 ps, +4.8 ps and 31.2 ps in run r24. Hold at FF (+4.8 ps,

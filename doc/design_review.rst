@@ -256,7 +256,7 @@ documentation. The plan was fixed as below before any work on it.
      - The recovery stage moves cells to RVT only while the ECO's own repair margins hold, and the ECO
        stage stops with an error if it moves any cell to LVT.
      - the ``eco`` stage after ``recover``; cells by threshold voltage and kind in each stage's report.
-       In run r28e the recovery moved 5,150 cells to RVT and the ECO moved none to LVT; run r26's
+       In run r30 the recovery moved 5,130 cells to RVT and the ECO moved none to LVT (run r28e: 5,150); run r26's
        recovery stopped on the check when it had taken three slew drivers back to RVT.
    * - R4-3
      - ``equiv`` and ``rtl`` compare one commit's netlists with its own RTL, and the testbench is locked,

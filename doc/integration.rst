@@ -181,7 +181,7 @@ transition for the clock pins, and the trees were built and signed off with each
 models of release 2.0 is 6.8 fF for ``clk`` and 3.5 fF for ``pclk`` (5.1 and 3.2 fF in release 1.4).
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin.
-Balance the clocks of the neighboring registers against that arrival. Sign-off run r28e (release 2.0)
+Balance the clocks of the neighboring registers against that arrival. Sign-off run r30 (release 2.0)
 measured it under the block's own constraints, and the timing models carry the insertion delay without
 on-chip variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge):
 
@@ -195,12 +195,12 @@ on-chip variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising
      - ``pclk``, mean register arrival
      - ``pclk``, model min to max
    * - SS
-     - 467 ps
-     - 365 to 508 ps
+     - 466 ps
+     - 365 to 507 ps
      - 167 ps
      - 115 to 127 ps
    * - TT
-     - 341 ps
+     - 340 ps
      - 274 to 377 ps
      - 118 ps
      - 86 to 93 ps
@@ -463,7 +463,10 @@ Load the six new timing models from ``views/``. Their arcs differ from release 1
 placement, the clock tree and the cells' threshold voltages are new: most flops are RVT now, with a
 slower clock-to-output, and the clock insertion delay that every arc counts from moved (see `Clocks`_).
 Every timed port has its setup and hold checks or its clock-to-output arcs in each model (``make
-check-views``); time the block's ports at the top again with the new values.
+check-views``); time the block's ports at the top again with the new values. The models of 669ff2a
+(run r30) replace those of the first sign-off of release 2.0 (run r28e): the hold repair at FF moved a
+few leaves and one clock gate, and the worst model figure that moved is the SS maximum insertion delay
+of ``clk``, 508 to 507 ps.
 
 The seven SRAM clocks are gated inside the block, so a macro's clock runs only in cycles in which it is
 accessed and in scan shift. Nothing at the top changes for this; scan shift runs every gated clock.

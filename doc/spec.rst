@@ -1004,6 +1004,6 @@ change: held wires, then routing in the database*) ends SIGNOFF PASS on the chan
 Release 2.0 folds STATUS.IDLE into the RTL, as release 1.4's patch made it, and recovers power on the
 same outline: each SRAM clock is gated by its chip enable (`Scan and clock gating`_), and flip-flops,
 clock gates and spares are RVT except where a path needs LVT (`Threshold voltages`_). Each changed unit is
-proved equivalent to its release 1.4 version. Release 1.4's testbench is the locked one. Sign-off run r28e
-(run record *Release 2.0: SRAM clock gates and a threshold-voltage plan, runs r26 to r28*) ends
-SIGNOFF PASS.
+proved equivalent to its release 1.4 version. Release 1.4's testbench is the locked one. Sign-off run r30
+(run record *Release 2.0: hold at FF and the build in one command, runs r29 and r30*), a build from an
+empty folder in one ``make signoff``, ends SIGNOFF PASS.

@@ -1,5 +1,5 @@
 Release 2.0: SRAM clock gates and a threshold-voltage plan, runs r26 to r28
-==========================================================================
+===========================================================================
 
 Release 2.0 folds STATUS.IDLE into the RTL and recovers power on release 1.4's outline and pins. This
 record follows its builds from the first one to the signed-off one. Thread counts are the Makefile's
@@ -153,6 +153,7 @@ check-views gate-sim power-report`` ran side by side::
 
 Sign-off figures of r28e: ``power_mw`` 64.61 mW, ``leakage_power_mw`` 1.384 mW, setup at SS +10.1 ps, hold
 at SS / TT / FF +17.2 / +8.6 / +2.1 ps, port-register skew 39.5 ps, clock slew at TT 46.8 ps, IR drop
-1.93%. The power report's excerpt is ``runs/power_2.0.txt``, the SRAM path check's ``runs/macro_paths_2.0.txt``.
-Hold at FF stays under the 4 ps margin that release 2.0 aims at; see the README, Open.
+1.93%. Its power report gave 7.550 mW at rest and its SRAM path check +12.4 ps of setup and +6.1 ps of
+hold; ``runs/power_2.0.txt`` and ``runs/macro_paths_2.0.txt`` now hold run r30's. Hold at FF stayed
+under the 4 ps margin that release 2.0 aims at; run record 25 restores it.
 

@@ -63,3 +63,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 24e-signoff-r28,2026-12-28,cf3c5c2,final,10.1,0.0,-0.1,0,78026,12422,51.0,0
 24f-eco-r28e,2026-12-28,1da0682,eco,10.1,0.0,2.1,0,78026,12422,,
 24g-signoff-r28e,2026-12-28,b27496d,final,10.1,0.0,2.1,0,78026,12422,51.0,0
+25a-groute-r29,2026-12-28,aba0d65,groute,-36.9,-1492.7,1.3,0,78039,12423,,
+25b-route-r29,2026-12-28,aba0d65,route,-36.8,-717.9,-0.8,0,78039,12423,,0
+25c-eco-r29-first,2026-12-28,aba0d65,eco,10.1,0.0,1.6,0,78039,12423,,
+25d-eco-r29,2026-12-28,c972a36,eco,10.1,0.0,6.0,0,78039,12423,,
+25e-signoff-r29,2026-12-29,669ff2a,final,10.1,0.0,6.0,0,78039,12423,51.0,0
+25f-signoff-r30,2026-12-29,669ff2a,final,10.1,0.0,6.0,0,78039,12423,51.0,0

@@ -8,7 +8,7 @@ and sends it on a 256-bit link-layer port at one beat per cycle. It also carries
 across the block through two register stages. The block is SystemVerilog, hardened flat in ASAP7 at
 1.0 GHz with seven SRAM macros, on a frozen die of 257.094 x 172.800 um.
 
-![Routed layout of run r28e (release 2.0): the seven SRAMs in dark grey along the south edge, signal wires M2 to M7](runs/layout_route.png)
+![Routed layout of run r30 (release 2.0): the seven SRAMs in dark grey along the south edge, signal wires M2 to M7](runs/layout_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings are in
@@ -22,7 +22,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | 1.2 | d78c884 | the block, signed off | `git checkout d78c884`, then `make signoff` from an empty `build/` | r23, SIGNOFF PASS |
 | 1.3 | 0283dee (stage inputs of c4bbae4) | spare-cell groups in the base, for later metal-only changes | `git checkout 3a18122`, then `make signoff-release-1.3` from an empty `build/` | r24, SIGNOFF PASS |
 | 1.4 | 3a18122 (change stage inputs of 1ea0fb2) | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | `git checkout 3a18122`, then `make signoff-release-1.4` from an empty `build/` | 23e on r24's base, SIGNOFF PASS; again r25 on a base rebuilt from empty, SIGNOFF PASS |
-| 2.0 | this commit (views of b27496d, stage inputs of 1da0682) | STATUS.IDLE in the RTL; SRAM clock gates, a threshold-voltage plan and a recovery stage, for power | `make signoff` from an empty `build/` at this commit (not yet run whole, see Open) | r28e, SIGNOFF PASS |
+| 2.0 | this commit (views of 669ff2a, stage inputs of c972a36) | STATUS.IDLE in the RTL; SRAM clock gates, a threshold-voltage plan and a recovery stage, for power | `make signoff` from an empty `build/` at this commit | r30 (one command from empty), SIGNOFF PASS |
 
 Sign-off of the commits of releases 1.2 to 1.4 now ends with a `lock` failure on `tb/` alone, since
 the locked testbench is that of release 2.0 (release 1.4's testbench, folded into main). Their sign-off
@@ -44,46 +44,52 @@ Each changed unit is proved equivalent to its release 1.4 version in `make test`
 `sram_256x128_equiv`, `sram_256x64_equiv`, `descq_equiv`, `txbuf_equiv`, each with a planted fault
 that must fail), and each SRAM wrapper asserts that its gate is open whenever its macro is enabled.
 
-Run r28e: the recovery, ECO, final stage and hand-off views of 1da0682 on run r28's routed database (`make handoff-views`, every earlier stage up to date), then, at b27496d with those views committed, `signoff run signoff/idetx.toml -j 8 --record` and `make -j3 --keep-going check-floorplan own-checks check-views gate-sim power-report` side by side. It ends **SIGNOFF PASS**. The project's own checks (9 of 9), the floorplan and view checks, the gate-level bench with the kit's cell models (24 of 24) and the power report (7.550 mW at rest against the 10.791 mW target) pass on the same database and netlist. The run record is
-[runs/24](runs/24-release-2.0.rst).
+Run r30: a clean clone of 669ff2a, an empty `build/` and one command, `make signoff SIGNOFF_CORES=12
+SIGNOFF_ARGS=--record`, which built every stage, the views, ran the whole sign-off and then the project's
+checks. It ends **SIGNOFF PASS** (29 checks passed, `record` not applicable in a run that writes it), and the project's own checks (9 of 9), the floorplan and view
+checks, the gate-level bench with the kit's cell models (24 of 24) and the power report (7.550 mW at rest
+against the 10.791 mW target) pass in the same command; it took 3 h 4 min on 15 cores. Run r29 built the same
+stage inputs in pieces (r28's stages to the clock tree, then global route onward), and the two are
+equal at every stage. The run records are [runs/24](runs/24-release-2.0.rst) and
+[runs/25](runs/25-release-2.0-hold.rst).
 
 ## Targets and measured results
 
 Release 2.0 against release 1.4. Release 1.4's figures come from its sign-off at 3a18122 before the
 lock changed (power) and from run 23e (the rest); its power at rest from the project's power report on
-run r25's final database (`runs/power_1.4_baseline.txt`). Release 2.0's figures come from run r28e
+run r25's final database (`runs/power_1.4_baseline.txt`). Release 2.0's figures come from run r30
 unless the row names another run.
 
 | target (specification) | limit | release 1.4 | release 2.0 | run |
 | --- | --- | --- | --- | --- |
-| power at rest at SS, the project's report (macros' Liberty power, without the stated 20 mW) | at most 40% of release 1.4's, 10.791 mW | 26.978 mW | 7.550 mW (28.0%) | r28e; `make power-report` |
-| leakage, `leakage_power_mw` (sign-off goal) | at most 1.517 mW | 1.686 mW | 1.384 mW | r28e |
-| power on the sustained workload, `power_mw` (sign-off goal) | at most 70.0 mW | 73.74 mW | 64.61 mW | r28e |
-| power by part: clock, sequential, combinational, macro (sign-off) | reported | 8.81, 9.73, 14.65, 40.55 mW | 8.56, 8.83, 15.39, 31.83 mW | r28e |
-| internal, switching (sign-off) | reported | 37.80, 14.25 mW | 28.85, 14.38 mW | r28e |
-| output beats per 1000 cycles; MAC latency sustained and one-beat; pass-through | 1000; at most 11; exactly 2 | 1000; 7 and 10; 2 | 1000; 7 and 10; 2 | r28e |
-| testbench, coverage | every run passes; 90% lines and branches | 16 of 16; 100%, 99.7% | 16 of 16; 100%, 99.7% | r28e |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90% | 96.7% and 90% (survivors 23, 95, 101) | r28e |
-| bench on the final netlist (gatesim); equivalence to the RTL | passes; proved | 24 of 24; pass | 24 of 24; equiv and rtl pass | r28e |
-| setup, func, SS / TT / FF (margin 8 ps at SS) | 0 or more | +12.0 / +255.6 / +309.2 ps | +10.1 / +186.4 / +253.4 ps | r28e |
-| hold, func and shift, SS / TT / FF (margin 4 ps) | 0 or more | +17.6 / +12.1 / +3.3 ps | +17.2 / +8.6 / +2.1 ps | r28e |
-| setup, shift mode, SS | 0 or more | +193.6 ps | +210.9 ps | r28e |
-| port-register skew from the mean | 50 ps | 35.1 ps | 39.5 ps | r28e |
-| clock slew at TT | at most 60 ps | 47.3 ps | 46.8 ps | r28e |
-| static IR drop at SS | at most 3% per rail | 2.43% | 1.93% (12.1 mV) | r28e |
-| wire length, vias | reported | 725,505 um, 826,202 | 747,496 um, 853,797 | r28e |
-| placed cells, cell area, utilization | 40 to 55% | 76,512, 12,168 um2, 50.4% | 78,026, 12,422 um2, 51.0% | r28e |
-| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | r28e |
-| die, outline and pins | release 1.4's | 257.094 x 172.800 um | equal; the abstract equals release 1.4's byte for byte | r28 views |
-| committed views equal to the rebuilt ones | within 1% | 7 of 7 | 7 of 7, equal | r28e |
-| SRAM paths, SS setup and FF hold, every macro pin group (own check) | 8 ps and 4 ps | not measured (no gates) | setup +12.4 ps (u_txb1 wd_in), hold +6.1 ps (u_txb0 wd_in); gate enables +30.9 ps setup (u_txb2) | r28e; `scripts/check_macro_paths.tcl` |
-| spare cells: share, farthest logic cell (own check) | 1 to 2%, at most 40 um | 1.57%, 38.7 um | 1.59% (123 groups), 29.7 um | r28e; `scripts/check_spares.tcl` |
-| SLVT share; hold cells (own checks) | at most 35%; under 8% of cell area | 0%; 2.43% | 0%; 2.39% of cell area (2,914 cells) | r28e |
-| global-route overflow (own check) | zero | zero | zero, 19.7% usage | r28 groute; `scripts/check_overflow.tcl` |
-| scan chains (own check) | 15 on `clk` within 5%, 1 on `pclk`, each shifts | 849 to 850, 71; all 16 shift | 850 to 851 flops on `clk`, 71 on `pclk`, spares included; all 16 shift | r28e; `scripts/scan_shift.sh` |
-| no unknown control output after reset (four-state Icarus run) | none | none | none | r28e; `scripts/four_state.sh` |
-| gate-level bench with the kit's cell models | passes | 24 of 24 | 24 of 24 runs | r28e; `make gate-sim` |
-| builds of one commit from empty folders | equal | equal at every stage (r24, r24b) | r26 and r26b equal at all seven stages to routing (d44a476); r28 and r28b equal at all six stages to global route (76dc8da) | `scripts/stage_hashes.sh` |
+| power at rest at SS, the project's report (macros' Liberty power, without the stated 20 mW) | at most 40% of release 1.4's, 10.791 mW | 26.978 mW | 7.550 mW (28.0%) | r30; `make power-report` |
+| leakage, `leakage_power_mw` (sign-off goal) | at most 1.517 mW | 1.686 mW | 1.384 mW | r30 |
+| power on the sustained workload, `power_mw` (sign-off goal) | at most 70.0 mW | 73.74 mW | 64.62 mW | r30 |
+| power by part: clock, sequential, combinational, macro (sign-off) | reported | 8.81, 9.73, 14.65, 40.55 mW | 8.56, 8.83, 15.40, 31.83 mW | r30 |
+| internal, switching (sign-off) | reported | 37.80, 14.25 mW | 28.85, 14.39 mW | r30 |
+| output beats per 1000 cycles; MAC latency sustained and one-beat; pass-through | 1000; at most 11; exactly 2 | 1000; 7 and 10; 2 | 1000; 7 and 10; 2 | r30 |
+| testbench, coverage | every run passes; 90% lines and branches | 16 of 16; 100%, 99.7% | 16 of 16; 100%, 99.7% | r30 |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% | 96.7% and 90% (survivors 23, 95, 101) | r30 |
+| bench on the final netlist (gatesim); equivalence to the RTL | passes; proved | 24 of 24; pass | 24 of 24; equiv and rtl pass | r30 |
+| setup, func, SS / TT / FF (margin 8 ps at SS) | 0 or more | +12.0 / +255.6 / +309.2 ps | +10.1 / +185.6 / +254.7 ps | r30 |
+| hold, func and shift, SS / TT / FF (margin 4 ps) | 0 or more | +17.6 / +12.1 / +3.3 ps | +30.5 / +16.4 / +6.0 ps | r30 |
+| setup, shift mode, SS | 0 or more | +193.6 ps | +207.8 ps | r30 |
+| port-register skew from the mean | 50 ps | 35.1 ps | 39.1 ps | r30 |
+| clock slew at TT | at most 60 ps | 47.3 ps | 48.0 ps | r30 |
+| static IR drop at SS | at most 3% per rail | 2.43% | 1.93% (12.2 mV) | r30 |
+| wire length, vias | reported | 725,505 um, 826,202 | 747,618 um, 853,542 | r30 |
+| placed cells, cell area, utilization | 40 to 55% | 76,512, 12,168 um2, 50.4% | 78,039, 12,423 um2, 51.0% | r30 |
+| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | r30 |
+| die, outline and pins | release 1.4's | 257.094 x 172.800 um | equal; the abstract equals release 1.4's byte for byte | r30 |
+| committed views equal to the rebuilt ones | within 1% | 7 of 7 | 7 of 7, equal | r30 |
+| SRAM paths, SS setup and FF hold, every macro pin group (own check) | 8 ps and 4 ps | not measured (no gates) | setup +11.9 ps (u_txb1 wd_in), hold +6.0 ps (u_txb0 wd_in); gate enables +43.3 ps setup (u_txb2) | r30; `scripts/check_macro_paths.tcl` |
+| spare cells: share, farthest logic cell (own check) | 1 to 2%, at most 40 um | 1.57%, 38.7 um | 1.59% (123 groups), 29.7 um | r30; `scripts/check_spares.tcl` |
+| SLVT share; hold cells (own checks) | at most 35%; under 8% of cell area | 0%; 2.43% | 0%; 2.40% of cell area (2,927 cells) | r30 |
+| global-route overflow (own check) | zero | zero | zero in the full route and both incremental ones, 19.8% usage | r30 groute; `scripts/check_overflow.tcl` |
+| scan chains (own check) | 15 on `clk` within 5%, 1 on `pclk`, each shifts | 849 to 850, 71; all 16 shift | 850 to 851 flops on `clk`, 71 on `pclk`, spares included; all 16 shift | r30; `scripts/scan_shift.sh` |
+| no unknown control output after reset (four-state Icarus run) | none | none | none | r30; `scripts/four_state.sh` |
+| gate-level bench with the kit's cell models | passes | 24 of 24 | 24 of 24 runs | r30; `make gate-sim` |
+| builds of one commit from empty folders | equal | equal at every stage (r24, r24b) | r30 (from empty, one command) and r29 equal at all ten stages, synthesis to final (669ff2a); r26 and r26b equal to routing (d44a476); r28 and r28b to global route (76dc8da) | `scripts/stage_hashes.sh` |
 
 ## Closed and open
 
@@ -91,10 +97,18 @@ Closed in release 2.0:
 
 * **STATUS.IDLE in the RTL**: release 1.4's patch folded into `rtl/`, `tb/`, `model/` and `tests/`;
   `signoff run --only lock` passes on main, and the bench and gate-level bench pass on release 2.0.
-* **Power**: every power target of release 2.0 is met in run r28e: 7.550 mW at rest (28.0% of release 1.4's 26.978 mW), `leakage_power_mw` 1.384 mW (goal 1.517) and `power_mw` 64.61 mW (goal 70.0).
+* **Power**: every power target of release 2.0 is met in run r30: 7.550 mW at rest (28.0% of release
+  1.4's 26.978 mW), `leakage_power_mw` 1.384 mW (goal 1.517) and `power_mw` 64.62 mW (goal 70.0).
 * **Threshold-voltage plan and recovery**: flops, clock gates and spares RVT from synthesis; the
-  recovery stage of run r28e moved 5,150 cells to RVT, and its ECO moved none to LVT. Cells by
+  recovery stage of run r30 moved 5,130 cells to RVT, and its ECO moved none to LVT. Cells by
   threshold voltage and kind are in each stage's `vt_cells_*.rpt` and in the closure report.
+* **Hold at FF**: +6.0 ps in run r30, over release 1.4's 4 ps margin (run r28e had +2.1 ps). The
+  global-route stage puts its scan-in delay cells in again after its final route, and the ECO's hold
+  repair may take the nearest RVT clock cell on a capturing flop's clock path to LVT (closure report,
+  section How release 2.0 closed).
+* **`make signoff` in one command from an empty `build/`**: run r30, on a clean clone of 669ff2a,
+  SIGNOFF PASS with `--record`, and the project's checks pass in the same command (3 h 4 min). Its
+  twin comparison with run r29 covers every stage.
 * **The 126 router markers of run 23**: false, made by the checker's tiles (run record
   `runs/markers_126.txt`); the metal-only flow's rule check now counts only violations that both its
   own and a half-tile-moved tiling report, and is seen failing on a planted wire.
@@ -103,20 +117,6 @@ Closed in release 2.0:
 
 Open:
 
-* **Hold at FF: +2.1 ps**, under the 4 ps margin that release 2.0 aims at (sign-off's limit is 0),
-  on the scan-in pin of `u_lane_odd.leaf_product[0][477]`, fed from `rxf_out_data[51]` over a bare wire
-  between two RVT flops clocked 51 ps apart at FF (run r28e). The ECO's VT swaps cannot add delay
-  there; a delay cell at the pin (a spare buffer by a metal-only change, or a larger scan-in hold
-  margin in the flow) would. The run r28 of the commit before the ECO's clock-leaf repair ended
-  SIGNOFF FAIL at -0.15 ps on the same pin.
-* **`make signoff` in one command from an empty `build/`** was not run whole for release 2.0. Run r28b
-  built 76dc8da from empty to global route, equal to run r28 at every stage; run r28 went on from
-  placement, and run r28e reran the recovery, ECO, final stage and views on r28's routes at 1da0682,
-  then ran `signoff run signoff/idetx.toml -j 8 --record` and the project's checks (`make -j3
-  check-floorplan own-checks check-views gate-sim power-report`) side by side, as two commands. Their
-  stages took 109 minutes in all (synthesis to global route 44 minutes in r28b, routing 42 in r28,
-  recovery to views 24 in r28e), sign-off 37 minutes and the checks 29 minutes,
-  about about 2 h 55 min in all. The twin comparison covers the stages to global route only.
 * **Gates ahead of a unit's gates** (clock at rest) were not added; see the closure report, section
   Release 2.0, What limits further recovery.
 * **Proofs against release 1.4** cover the four changed units with their macro models; the top level is
@@ -125,7 +125,12 @@ Open:
 * **The global-route stage's `fix_endpoint_hold` at 12 ps** ended OpenROAD on signal 11 (run r28's
   first attempt); it stays at 2 ps, with hold repair at 12 ps in its place.
 * **Leakage at rest**: the project's report gives a larger leakage at SS than sign-off's
-  `leakage_power_mw` (1.890 against 1.686 mW on release 1.4); the difference was not investigated.
+  `leakage_power_mw` (1.605 against 1.384 mW in run r30, 1.890 against 1.686 mW on release 1.4); the
+  difference was not investigated.
+* **Hold margin left by the capture-side repair**: it can take a clock cell of a few dozen registers to
+  LVT, which moves their clock a few ps earlier; it checks those registers' setup and hold, but the
+  port budgets' mean register arrival is not checked again (it moves by far under 0.1 ps for 19
+  registers in 12,699).
 * Mutant 95 (the release queue holding two MACs) is neither reached in simulation nor proved
   unreachable (tb/README.rst, section Mutants).
 * Every path through an SRAM macro is an estimate, since the macros' timing views are typical only.
@@ -154,14 +159,13 @@ committed.
 `RECOVER_THREADS` (8) the recovery and `ECO_THREADS` (14) the ECO. At these counts two builds of one commit gave equal databases at every
 stage on one machine, whose kernel reports `Intel(R) Xeon(R) Processor @ 2.00GHz` with fma, avx2 and
 avx512f (runs r22 and r22b of release 1.2, r24 and r24b of release 1.3; for release 2.0, r26 and r26b to
-routing and r28 and r28b to global route, the stages that both builds of each pair ran);
+routing, r28 and r28b to global route, and r29 and r30 at every stage);
 `scripts/stage_hashes.sh BUILD_A BUILD_B` compares two builds stage by stage. A clean-checkout run of
 d78c884 (release 1.2) on a machine whose kernel reports AMD EPYC (avx2 and fma, no avx512f) also
 repeated run r23: its synthesis, floorplan and placement hashes equal run r22's, its global-route and
 ECO figures equal r23's, and its abstract and six timing models equal the committed views byte for
 byte; that run ended SIGNOFF PASS in 108 minutes. Builds at other thread counts were not compared,
 and the committed views equal only a build that repeats this one. `make signoff` of 3a18122 from a clean checkout and an empty `build/` took 4 h 32 min on 15 cores for
-both releases 1.3 and 1.4. For release 2.0 the pieces measured in runs r28b, r28 and r28e add up to
-about 2 h 55 min on 15 cores (stages 109 minutes, sign-off 37, the project's checks 29, most of them
-in the gate-level bench); no single run of the whole command was timed. The run records are in
+both releases 1.3 and 1.4. For release 2.0, run r30 (`make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of
+669ff2a and an empty `build/`) took 3 h 4 min on 15 cores: the stages 115 minutes, sign-off 38 at `-j 12`, the project's checks 30, most of them in the gate-level bench. The run records are in
 [runs/](runs/runs.csv).
