@@ -82,25 +82,39 @@ module idetx_descq (
   logic [1:0]  rows_held;
   logic [8:0]  fetch_row;
   logic        fetch;
+  logic        row_copy;
+  logic        row_copy_slot;
+  logic        staging_done;
   logic [63:0] macro_rdata;
 
   assign rows_held = 2'(row_buffer_valid[0]) + 2'(row_buffer_valid[1]) + 2'(fetch_valid);
   assign fetch_row = read_row + 9'(rows_held);
   assign fetch     = !row_write && rows_held < 2'd2 && fetch_row != written_rows;
 
+  // A row that the buffer would fetch next is copied from the staging registers as it
+  // is written, since the write keeps the macro from reading it in that cycle and the
+  // next push may reload the even register. A row whose odd word the pair takes from
+  // staging in the same cycle is done and is not copied.
+  assign row_copy      = row_write && rows_held < 2'd2 && fetch_row == written_rows && !staging_done;
+  assign row_copy_slot = row_buffer_head ^ rows_held[0];
+
   for (genvar i = 0; i < 2; i++) begin : g_row
     logic        row_clock;
     logic [63:0] row_word;
 
+    logic        copy_here;
+
+    assign copy_here = row_copy && row_copy_slot == 1'(i);
+
     idetx_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((fetch_valid && fetch_slot == 1'(i)) || !rst_n),
+      .enable      ((fetch_valid && fetch_slot == 1'(i)) || copy_here || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (row_clock)
     );
 
     always_ff @(posedge row_clock) begin
-      row_word <= macro_rdata;
+      row_word <= copy_here ? {odd_word, even_word} : macro_rdata;
     end
 
     assign row_buffer_word[i] = row_word;
@@ -147,8 +161,9 @@ module idetx_descq (
 
   // The pair refills whenever its second entry is free, so the reader's pop only steers
   // the pair and never reaches the pointers or the row buffer.
-  assign refill   = next_valid && !out_valid[1];
-  assign row_done = refill && read_index[0] && !from_staging;
+  assign refill       = next_valid && !out_valid[1];
+  assign row_done     = refill && read_index[0] && !from_staging;
+  assign staging_done = refill && read_index[0] && from_staging;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,6 +181,9 @@ module idetx_descq (
       fetch_slot  <= row_buffer_head ^ rows_held[0];
       if (fetch_valid) begin
         row_buffer_valid[fetch_slot] <= 1'b1;
+      end
+      if (row_copy) begin
+        row_buffer_valid[row_copy_slot] <= 1'b1;
       end
       if (row_done) begin
         row_buffer_valid[row_buffer_head] <= 1'b0;
@@ -204,6 +222,8 @@ module idetx_descq (
     if (rst_n) begin
       assert_queue_room: assert (!(desc_push && write_index - read_index == 10'd512));
       assert_pop_valid: assert (!(head_pop && !out_valid[0]));
+      assert_copy_free: assert (!(row_copy && (row_buffer_valid[row_copy_slot]
+                                               || (fetch_valid && fetch_slot == row_copy_slot))));
     end
   end
 

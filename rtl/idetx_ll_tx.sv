@@ -389,7 +389,19 @@ module idetx_ll_tx (
   end
 
   // credit: one beat returns in each cycle with ll_credit high, never below zero
-  assign outstanding_next = outstanding + 10'(send) - 10'(credit_return && outstanding != 10'd0);
+  // A credit is tested a cycle after its pin cycle, when the count also holds the
+  // beats on ll_valid in that cycle and the next. Those two are left out of the
+  // zero test, so that it sees the count as it stood at the pins.
+  (* keep *)
+  logic       sent_now;
+  (* keep *)
+  logic       sent_before;
+  logic [9:0] sent_recent;
+  logic       credit_counted;
+
+  assign sent_recent      = 10'(sent_now) + 10'(sent_before);
+  assign credit_counted   = credit_return && outstanding != sent_recent;
+  assign outstanding_next = outstanding + 10'(send) - 10'(credit_counted);
 
   // The credit test is registered against the next count, because the clock gates
   // of the output slots take their enables from send and are clocked early in the
@@ -397,10 +409,14 @@ module idetx_ll_tx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
+      sent_now      <= 1'b0;
+      sent_before   <= 1'b0;
       outstanding   <= '0;
       credit_ok     <= 1'b0;
     end else begin
       credit_return <= ll_credit;
+      sent_now      <= send;
+      sent_before   <= sent_now;
       outstanding   <= outstanding_next;
       credit_ok     <= outstanding_next < credit_limit;
     end
@@ -426,6 +442,7 @@ module idetx_ll_tx (
       assert_issue_loads: assert (!(issue && reserved == 3'd4 && !slot_freed[issue_slot]));
       assert_released: assert (released < 10'd1000);
       assert_report_pending: assert (mac_report_due < 3'd3);
+      assert_count_recent: assert (outstanding >= sent_recent);
     end
   end
 

@@ -1,5 +1,8 @@
 // Descriptor queue equivalence with release 1.4
 
+// The reference is release 1.4's unit with release 2.1's row copy applied
+// (release_1_4/descq_row_copy.patch), so that the proof compares the SRAM clock gate alone.
+
 // Release 1.4 clocks each macro on every edge, and the macro's read data is X after an
 // edge without an access. The macro model here gives a free value in its place, and the
 // proof holds for every value that it can take: every output of the unit equals release

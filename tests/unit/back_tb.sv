@@ -470,7 +470,8 @@ module back_tb;
       if (credit_percent < 100 && int'($urandom_range(0, 999)) < 5) begin
         credit_hold = int'($urandom_range(10, 60));
       end
-      ll_credit = link_outstanding > 0 && int'($urandom_range(0, 99)) < credit_percent;
+      // return credit only for beats received before this cycle
+      ll_credit = link_outstanding - int'(ll_valid) > 0 && int'($urandom_range(0, 99)) < credit_percent;
     end
     if (ll_credit) begin
       link_outstanding--;

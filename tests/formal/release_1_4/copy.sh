@@ -16,3 +16,9 @@ for unit in idetx_sram_256x128 idetx_sram_256x64 idetx_txbuf idetx_descq; do
     git -C "$root" show "$commit:rtl/$unit.sv" | sed -E 's/\b(idetx_(sram_256x128|sram_256x64|txbuf|descq))\b/\1_1_4/g'
   } > "$here/$unit.sv"
 done
+
+# apply release 2.1's row copy to the descriptor queue, which changes its cycles, so that
+# the proof still compares only the SRAM clock gate
+echo "copy.sh: descq_row_copy.patch on idetx_descq"
+sed -i '1s/$/, with descq_row_copy.patch applied/' "$here/idetx_descq.sv"
+patch --quiet --no-backup-if-mismatch "$here/idetx_descq.sv" < "$here/descq_row_copy.patch"
