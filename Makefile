@@ -8,6 +8,12 @@ KARATSUBA_DEPTH ?= 4
 export THREADS KARATSUBA_DEPTH
 
 RTL := $(sort $(wildcard rtl/*.sv))
+
+# Tools outside the stages write temporary files in an emptied folder of the
+# target's own (the stages and hand-off sessions get theirs from flow/stage.sh
+# and flow/handoff.sh).
+TMP_ROOT := $(CURDIR)/build/tmp
+tool_tmp = rm -rf $(TMP_ROOT)/$@ && mkdir -p $(TMP_ROOT)/$@ && export TMPDIR=$(TMP_ROOT)/$@ &&
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 # stage inputs, hashed by flow/stage.sh
@@ -94,18 +100,18 @@ handoff: handoff-views
 
 # pin edges of the abstract and port arcs of the timing models
 check-views:
-	python3 scripts/check_views.py pins --lef $(HANDOFF_DIR)/$(DESIGN).lef --netlist $(HANDOFF_DIR)/$(DESIGN).v \
+	$(tool_tmp) python3 scripts/check_views.py pins --lef $(HANDOFF_DIR)/$(DESIGN).lef --netlist $(HANDOFF_DIR)/$(DESIGN).v \
 	  --interface doc/interface.rst
-	python3 scripts/check_views.py arcs --netlist $(HANDOFF_DIR)/$(DESIGN).v --models $(HANDOFF_DIR) \
+	$(tool_tmp) python3 scripts/check_views.py arcs --netlist $(HANDOFF_DIR)/$(DESIGN).v --models $(HANDOFF_DIR) \
 	  --constraints $(HANDOFF_DIR)/check
 
 # the view checks on planted faults
 check-views-faults:
-	python3 scripts/check_views_faults.py
+	$(tool_tmp) python3 scripts/check_views_faults.py
 
 # the spare cell check on planted faults
 check-spares-faults: final
-	bash scripts/check_spares_faults.sh
+	$(tool_tmp) bash scripts/check_spares_faults.sh
 
 # copy the abstract and the timing models that integration reads into views/
 # The committed copies are compared with the built ones by sign-off.
@@ -117,38 +123,38 @@ views: handoff
 IMAGE_DIR := build/images
 images: final
 	@mkdir -p $(IMAGE_DIR)
-	LAYOUT_DB=$(FLOW_DIR)/place/$(DESIGN).odb LAYOUT_DEF=$(IMAGE_DIR)/place.def $(OPENROAD) runs/layout_def.tcl
-	klayout -zz -r runs/layout_image.py -rd def=$(IMAGE_DIR)/place.def -rd png=runs/layout_place.png -rd mode=place
-	klayout -zz -r runs/layout_image.py -rd def=$(FLOW_DIR)/final/$(DESIGN).def -rd png=runs/layout_route.png -rd mode=route
+	$(tool_tmp) LAYOUT_DB=$(FLOW_DIR)/place/$(DESIGN).odb LAYOUT_DEF=$(IMAGE_DIR)/place.def $(OPENROAD) runs/layout_def.tcl
+	$(tool_tmp) klayout -zz -r runs/layout_image.py -rd def=$(IMAGE_DIR)/place.def -rd png=runs/layout_place.png -rd mode=place
+	$(tool_tmp) klayout -zz -r runs/layout_image.py -rd def=$(FLOW_DIR)/final/$(DESIGN).def -rd png=runs/layout_route.png -rd mode=route
 
 # static IR drop estimate of the grid on the placed database
 ir-estimate: place
-	$(OPENROAD) flow/ir_estimate.tcl > $(FLOW_DIR)/ir_estimate.log 2>&1 || { tail -n 20 $(FLOW_DIR)/ir_estimate.log; exit 1; }
+	$(tool_tmp) $(OPENROAD) flow/ir_estimate.tcl > $(FLOW_DIR)/ir_estimate.log 2>&1 || { tail -n 20 $(FLOW_DIR)/ir_estimate.log; exit 1; }
 	@grep -E 'Net|Total power|Worstcase IR drop|Percentage drop' $(FLOW_DIR)/ir_estimate.log
 
 # floorplan targets on the placed database
 check-floorplan: place
-	$(OPENROAD) scripts/check_floorplan.tcl
+	$(tool_tmp) $(OPENROAD) scripts/check_floorplan.tcl
 
 # constraints and taps before routing
 EARLY_CONFIG ?= signoff/$(DESIGN).toml
 early: place
-	signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/place/$(DESIGN).odb
+	$(tool_tmp) signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/place/$(DESIGN).odb
 
 # model self-test, unit benches and proofs
 test:
-	python3 tests/model/test_model.py
-	python3 model/gen_vectors.py --check
-	tests/unit/run.sh
-	tests/formal/run.sh
-	bash scripts/four_state.sh
+	$(tool_tmp) python3 tests/model/test_model.py
+	$(tool_tmp) python3 model/gen_vectors.py --check
+	$(tool_tmp) tests/unit/run.sh
+	$(tool_tmp) tests/formal/run.sh
+	$(tool_tmp) bash scripts/four_state.sh
 
 # testbench, coverage and mutants through sign-off
 SIGNOFF_CORES ?= 6
 # more options of the whole sign-off run, such as --record
 SIGNOFF_ARGS ?=
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+	$(tool_tmp) signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 # the test command of the project
 ci: test bench place check-floorplan early
@@ -160,20 +166,20 @@ SIGNOFF_CHECKS := check-floorplan own-checks check-views gate-sim power-report
 # The checks run even when sign-off fails, and either failure fails the target.
 signoff: handoff-views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(tool_tmp) signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -j3 --keep-going $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 # SLVT share, hold buffers, overflow, utilization, clock, four-state and scan shift on the final layout
 own-checks: final
-	bash scripts/own_checks.sh
+	$(tool_tmp) bash scripts/own_checks.sh
 
 # testbench on the final netlist with the kit's cell models, after the case that shows why it needs
 # its own port wrapper; both run, and either failure fails the target
 GATE_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN).v
 gate-sim: final
 	@status=0; \
-	bash scripts/gate_cone.sh || status=1; \
+	$(tool_tmp) bash scripts/gate_cone.sh || status=1; \
 	bash scripts/gate_sim.sh $(GATE_NETLIST) || status=1; \
 	exit $$status
 
@@ -187,11 +193,11 @@ export POWER_DB POWER_NETLIST POWER_SPEF POWER_SIGNOFF POWER_OUT
 .PHONY: power-report power-report-faults
 # The final stage is made first only when the report is taken on this build's database.
 power-report: $(if $(filter $(FLOW_DIR)/final/%,$(POWER_DB)),final)
-	scripts/power_report.sh
+	$(tool_tmp) scripts/power_report.sh
 
 # the power report's checks on planted faults, after power-report
 power-report-faults:
-	tests/power/faults.sh $(POWER_OUT)
+	$(tool_tmp) tests/power/faults.sh $(POWER_OUT)
 
 # metal-only changes on the spare cells of a built base (not part of the build)
 include flow/metal_eco.mk

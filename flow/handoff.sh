@@ -14,8 +14,9 @@ corners=(SS TT FF)
 modes=(func shift)
 
 # clear the views of the last run
-rm -rf "$dir/logs" "$dir/check" "$dir"/idetx*.lib "$dir"/idetx*.sdc "$dir"/idetx*.lef "$dir"/idetx*.v "$dir"/idetx*.spef "$dir"/idetx.gds
+rm -rf "$dir/logs" "$dir/check" "$dir/tmp" "$dir"/idetx*.lib "$dir"/idetx*.sdc "$dir"/idetx*.lef "$dir"/idetx*.v "$dir"/idetx*.spef "$dir"/idetx.gds
 mkdir -p "$logs" "$dir/check"
+temp_root=$(cd "$dir" && pwd)/tmp
 
 # constraints of each mode
 for mode in "${modes[@]}"; do
@@ -25,7 +26,9 @@ done
 # layout views, netlists and parasitics
 echo "handoff: layout views, log in $logs/views.log"
 start=$(date +%s)
-openroad -exit -no_init -threads 1 flow/handoff.tcl > "$logs/views.log" 2>&1 || {
+# Each session gets a temporary folder of its own.
+mkdir -p "$temp_root/views"
+TMPDIR=$temp_root/views openroad -exit -no_init -threads 1 flow/handoff.tcl > "$logs/views.log" 2>&1 || {
   tail -n 20 "$logs/views.log"
   echo "handoff: layout views failed"
   exit 1
@@ -40,7 +43,9 @@ run_model() {
   local log=$logs/model_${mode}_$corner.log
   local begin
   begin=$(date +%s)
-  if CORNER=$corner MODE=$mode openroad -exit -no_init -threads 1 flow/timing_model.tcl > "$log" 2>&1 \
+  local temp=$temp_root/model_${mode}_$corner
+  mkdir -p "$temp"
+  if TMPDIR=$temp CORNER=$corner MODE=$mode openroad -exit -no_init -threads 1 flow/timing_model.tcl > "$log" 2>&1 \
       && [[ -f $dir/idetx_${mode}_$corner.lib ]]; then
     echo "handoff: model $mode $corner done in $(( $(date +%s) - begin )) s"
   else

@@ -27,7 +27,12 @@ if [[ -f $stamp && -f $output && "$(cat "$stamp")" == "$hash" ]]; then
 fi
 
 # run the stage and keep its log
+# Its tools get a temporary folder of their own, emptied first, so that no file
+# left by another build can reach the results.
 rm -f "$stamp"
+export TMPDIR=$PWD/$dir/tmp
+rm -rf "$TMPDIR"
+mkdir -p "$TMPDIR"
 echo "$stage: running, log in $dir/$stage.log"
 start=$(date +%s)
 if ! "$@" > "$dir/$stage.log" 2>&1; then
