@@ -94,6 +94,8 @@ lint idetx_txbuf rtl/idetx_sram_256x128.sv tests/unit/fakeram_256x128.sv tests/u
 lint idetx_descq tests/unit/descq_lint.vlt rtl/idetx_sram_256x64.sv tests/unit/fakeram_256x64.sv tests/unit/clock_gate_model.sv
 lint idetx_ll_tx tests/unit/clock_gate_model.sv
 bench back_tb rtl/idetx_txbuf.sv rtl/idetx_descq.sv rtl/idetx_ll_tx.sv rtl/idetx_sram_256x128.sv rtl/idetx_sram_256x64.sv tests/unit/fakeram_256x128.sv tests/unit/fakeram_256x64.sv tests/unit/clock_gate_model.sv
+bench ll_credit_tb rtl/idetx_txbuf.sv rtl/idetx_descq.sv rtl/idetx_ll_tx.sv rtl/idetx_sram_256x128.sv rtl/idetx_sram_256x64.sv tests/unit/fakeram_256x128.sv tests/unit/fakeram_256x64.sv tests/unit/clock_gate_model.sv
+bench descq_tb rtl/idetx_txbuf.sv rtl/idetx_descq.sv rtl/idetx_ll_tx.sv rtl/idetx_sram_256x128.sv rtl/idetx_sram_256x64.sv tests/unit/fakeram_256x128.sv tests/unit/fakeram_256x64.sv tests/unit/clock_gate_model.sv
 
 # Front end: S1 to S3 and the tag queues
 # The bench calls the GCM reference functions in several places, and a low
