@@ -239,9 +239,11 @@ the logic enters reset is lost with the reset.
        core completes an access already handed to it.
 
 Reset the AES neighbor together with ``rst_n``, because the tag and keystream channels must start again
-with the first TLP presented after a core reset. After a core reset every key slot is invalid, so your
-software loads the slots it uses before traffic starts. The outcome of an APB access near either reset
-is given in *idetx interface*, section Resets at the ports.
+with the first TLP presented after a core reset. Reset the link layer's credit return with ``rst_n`` as
+well, so that no credit for a beat sent before a core reset is returned after it, since the reset clears
+the outstanding credit count. After a core reset every key slot is invalid, so your software loads the
+slots it uses before traffic starts. The outcome of an APB access near either reset is given in *idetx
+interface*, section Resets at the ports.
 
 Each reset pin is timed by a maximum delay of one core period (1 ns) from the pin, with no hold check. In
 ``test_mode`` the synchronizers are bypassed, and each pin resets its logic directly.
@@ -383,7 +385,7 @@ Scan
    * - functional mode
      - ``scan_en`` = 0 and ``test_mode`` = 0
 
-Every flip-flop except the first two stages of each reset synchronizer is on a chain. Each scan flop
+Every flip-flop except the four stages of each reset synchronizer is on a chain. Each scan flop
 passes its bit inverted to the next, so a chain with an odd number of flops inverts the pattern. The
 flow's scan stage writes the order of every chain, scan-in first, to ``build/flow/scan/chains.txt``.
 

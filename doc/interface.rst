@@ -451,14 +451,17 @@ Keystream
 For each TLP in order, the neighbor sends K = ceil(P/8) keystream beats, and none for a TLP without data.
 Keystream beat b of a TLP holds keystream dwords 8b to 8b+7 in lanes 0 to 7, and keystream dword p is
 XORed with payload dword p. Lanes beyond the payload are ignored. A dropped TLP takes its K beats like
-any other. The block takes keystream ahead of the TLP's beats.
+any other. The block takes keystream ahead of the TLP's beats, and it counts them by the K on the TLP's
+tag, so the neighbor sends the K keystream beats that its tag announces, also when that K is wrong.
 
 Tag
 ---
 
 For each TLP in order, dropped ones included, the neighbor sends one tag: E(K,J0) in bus order on
 ``aes_tag_data`` and the TLP's K on ``aes_tag_ks_beats``. A tag whose K differs from the K of the TLP's
-header is a fatal error. The block takes tags ahead of the TLPs.
+header is a fatal error. The block takes tags ahead of the TLPs. ``aes_tag_ready`` and ``aes_ks_ready``
+depend only on the room in their buffers, so the neighbor may offer tags and keystream in any
+interleaving, and it may wait until the TLP is offered before it offers them.
 
 Hash key
 --------
@@ -466,8 +469,17 @@ Hash key
 The neighbor presents H for a slot and holds ``aes_h_valid``, ``aes_h_slot`` and ``aes_h_data`` until the
 edge at which ``aes_h_ready`` is high. The presentation alone, from the first edge at which
 ``aes_h_valid`` is sampled high, marks the slot pending. ``aes_h_ready`` is a one-cycle pulse, raised
-when the slot has no users left and no other load is running. The load then ends within the bound given
-in *idetx transmit integrity engine*, section Key load, with the slot valid again.
+when the slot has no users left and no other load is running. It is high in the cycle that starts at the
+latest of these edges:
+
+* 4 edges after the first edge at which ``aes_h_valid`` is sampled high,
+* 4 edges after the edge at which a running load ends,
+* 2 edges after the edge that loads the last S3 pair of the slot's last user, which is edge 2 after its
+  last beat is accepted, 3 with a flush cycle and one more after a wait in S2 (*idetx transmit integrity
+  engine*, section MAC latency).
+
+The load then ends within the bound given in *idetx transmit integrity engine*, section Key load, with
+the slot valid again.
 
 Link layer
 ----------
@@ -484,13 +496,18 @@ nout = ceil((D+3)/8) beats:
 TLPs leave in the order in which they were accepted, without the dropped ones. ``ll_valid`` may be low
 between TLPs and between the beats of one TLP.
 
-Credit is counted in beats. The block keeps an outstanding count that goes up by one for each beat it
-sends and down by one for each cycle in which ``ll_credit`` is high, and it sends a beat only while the
-count is below CREDIT_LIMIT. The link layer returns at most one credit for each beat that it has
-received. At the pins this means that the beats sent up to and including cycle t never exceed
-CREDIT_LIMIT plus the credits of the cycles up to t-2. A credit returned while nothing is outstanding is
-ignored. With CREDIT_LIMIT at its reset value and ``ll_credit`` high in every cycle, credit never holds
-back the output.
+Credit is counted in beats, and each cycle in which ``ll_credit`` is high returns one credit. The block
+keeps an outstanding count that goes up by one for each beat it sends and down by one for each credit it
+counts, and it sends a beat only while the count is below CREDIT_LIMIT. The link layer returns at most
+one credit for each beat that it has received. At the pins this means that the beats sent up to and
+including cycle t never exceed CREDIT_LIMIT plus the credits of the cycles up to t-2.
+
+A credit in cycle c is judged against the count at the pins in that cycle, which is the beats sent
+before cycle c less the credits counted before cycle c. A credit that finds this count at zero is
+ignored, also when a beat is sent in cycle c or c+1. A counted credit in cycle c lets a beat out in
+cycle c+3 at the earliest, so a link layer that returns each credit d cycles after its beat (d of 1 or
+more) keeps one beat per cycle with CREDIT_LIMIT at least d + 3. With CREDIT_LIMIT at its reset value
+and ``ll_credit`` high in every cycle, credit never holds back the output.
 
 Pass-through
 ------------
@@ -591,8 +608,10 @@ IDLE
 ----
 
 IDLE tells you that the block has drained, so that you can reset the core, reload a slot or let the
-drive enter standby without cutting off a TLP (see `Resets at the ports`_). Release 1.4 adds it to the
-masks of release 1.3 as a metal-only change.
+drive enter standby without cutting off a TLP (see `Resets at the ports`_). Once IDLE reads 1 and no APB
+access is open, you can stop ``clk`` and ``pclk`` and start them again without a reset. Let the link
+layer return the credits it owes before you stop ``clk``, because a credit returned while ``clk`` is
+stopped is lost. Release 1.4 adds IDLE to the masks of release 1.3 as a metal-only change.
 
 IDLE is 1 when nothing counts in the table below. It is not a stored bit. Edge n starts cycle n, and
 what counts from edge n until edge m keeps IDLE at 0 in cycles n to m-1.
@@ -694,20 +713,24 @@ reset. In reset ``tl_ready``, ``aes_ks_ready``, ``aes_tag_ready``, ``aes_h_ready
 low, and a TLP being sent stops without ``ll_eop``. To reset the core without cutting off a TLP or a key
 load, you stop presenting TLPs and hash keys and wait until STATUS.IDLE reads 1 before you assert
 ``rst_n``. The tag and keystream channels must start again with the entries of the first TLP that is
-presented after the reset, since the neighbors are reset with the core. Every register returns to its
-reset value.
+presented after the reset, since the neighbors are reset with the core. A core reset clears the
+outstanding credit count, so the link layer's credit return is reset with the core as well, and no
+credit for a beat sent before the reset is returned after it. Every register returns to its reset value.
 
 After a core reset every slot is invalid. A TLP presented in the first cycle after the reset is accepted
 once its tag is on hand and is dropped with ERROR.SLOT. A hash key presented in the first cycle after the
-reset is taken at once and its load runs.
+reset is taken 4 edges after it is first sampled (see `Hash key`_) and its load runs.
 
 The pclk side sees a core reset through a synchronizer. It sees the reset from at most 4 ``pclk`` edges
-after ``rst_n`` falls until between 2 and 5 ``pclk`` edges after ``rst_n`` rises. An access that meets
-the core reset, because the pclk side sees the reset while the access phase is open, ends with
-``apb_slverr`` = 1 and has no effect beyond the reset. Near either end of that window the order is free,
-and an access either ends with an error and has no effect or is performed normally. This includes an
-access that starts in the first ``pclk`` cycles after ``rst_n`` rises. An access whose setup phase is 6 or
-more ``pclk`` cycles after ``rst_n`` rises is performed normally.
+after ``rst_n`` falls until between 2 and 5 ``pclk`` edges after ``rst_n`` rises. An access meets the
+core reset when the pclk side sees the reset at a ``pclk`` edge after the one that opens its access phase
+and before the one that raises ``apb_ready``. Such an access ends with ``apb_slverr`` = 1 within 6
+``pclk`` cycles of the later of its setup phase and the fall of ``rst_n``, and has no effect beyond the
+reset. The edges at which the pclk side starts and stops seeing the reset are bounded only as above, so
+the order is free near either end of the reset, and an access there either ends with an error and has no
+effect or is performed normally. This includes an access that starts in the first ``pclk`` cycles after
+``rst_n`` rises. An access whose setup phase is 6 or more ``pclk`` cycles after ``rst_n`` rises is
+performed normally.
 
 While the APB slave is in reset ``apb_ready`` is low, so an access held across the reset waits and is
 performed after it. If the reset cut off an access whose request had been raised, that access has then
@@ -752,8 +775,8 @@ Requests that meet
      - The write wins. The read waits a cycle, which the reader's two-entry register covers, and a
        descriptor still held in the even register is read from that register.
    * - ``ll_credit`` in the cycle of a beat sent
-     - Both are counted when the count is above zero. A credit that finds the count at zero is ignored,
-       even in a cycle in which a beat is sent.
+     - The beat is counted. The credit is counted when the count at the pins in that cycle, which does not
+       yet hold the beat, is above zero, and is ignored when it is zero (see `Link layer`_).
    * - CREDIT_LIMIT write against a beat being sent
      - The new limit takes effect at one core edge during the access, and each beat is checked against
        the limit in force when it is scheduled. While the access is open either limit may apply, and after

@@ -259,7 +259,10 @@ When P is a multiple of 4 dwords (16 bytes, zero included) and H is 3 or 4, ever
 nout. With P = 8j, ceil(n/2) = j + 1 and nout = j + ceil((H+3)/8) = j + 1. With P = 8j + 4,
 ceil(n/2) = j + 2 and nout = j + ceil((H+7)/8) = j + 2. D mod 8 is then 0, 3, 4 or 7, and nbuf differs
 from nout only when D mod 8 is 5. A stream of such TLPs, including reads without data, therefore keeps
-one output beat per cycle.
+one output beat per cycle once the MAC latency has settled, which can leave one idle output cycle after
+the stream's first TLP. From idle, the first TLP's ``ll_sop`` comes 11 edges after its last beat is
+accepted (12 with a flush cycle), and each later TLP's one edge later, counted from its own last beat, as
+`MAC latency`_ allows. The sustained workload has no such idle cycle.
 
 Any other TLP costs at most one cycle more than its output beats. Since H >= 3,
 nout >= ceil((P+6)/8) >= ceil(P/8), so ceil(n/2) <= nout + 1, and nbuf <= nout + 1. The extra cycle comes
@@ -282,7 +285,8 @@ next two edges, taking the worst case over what the blind beat is, finds on hand
 17 is the largest nbuf of a TLP that is not dropped (D = 132 gives ceil(136/8) = 17). ``tl_ready`` is
 also low in the cycle after a TLP that needs a flush cycle (see `MAC latency`_), while the key-load
 sequencer holds it (see `Key load`_) and while the core is in reset. While the engine is halted after a
-fatal error, ``tl_ready`` is high and beats are discarded.
+fatal error, ``tl_ready`` is high from the edge given in `Errors and drops`_, also while a key load runs,
+and beats are discarded.
 
 Memories
 ========
@@ -478,7 +482,9 @@ that meets both non-fatal conditions sets only the malformed bit and counts once
 error and a tag count mismatch sets only the framing bit.
 
 A fatal error halts the engine. The offending TLP and every later beat are discarded, and ``tl_ready``,
-``aes_ks_ready`` and ``aes_tag_ready`` stay high so that the neighbors drain. Nothing more is allocated.
+``aes_ks_ready`` and ``aes_tag_ready`` are high from the second edge after the edge that accepts the fatal
+beat until the core reset, so that the neighbors drain. In the cycle that starts at the edge that sets
+STATUS.HALTED, one edge earlier, each of them can still be low. Nothing more is allocated.
 TLPs ahead of the offending one complete and are sent. The offending TLP never gets its MAC, so the reader
 stops in front of it. The halt lasts until a core reset. Key loads are not affected by the halt. A fatal
 error does not count as a drop.
