@@ -33,7 +33,7 @@ ROUTE_INPUTS := $(FLOW_DIR)/groute/$(DESIGN).odb flow/settings.tcl flow/setup.tc
   constraints/func.sdc
 RECOVER_INPUTS := $(FLOW_DIR)/route/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl \
   flow/vt_recover.tcl flow/eco_vt.tcl constraints/func.sdc
-ECO_INPUTS := $(FLOW_DIR)/recover/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/eco.tcl flow/eco_vt.tcl \
+ECO_INPUTS := $(FLOW_DIR)/recover/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/routed.tcl flow/figures.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_hold.tcl \
   constraints/func.sdc
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(DESIGN).odb flow/settings.tcl flow/setup.tcl flow/figures.tcl flow/final.tcl flow/stream_gds.py
 

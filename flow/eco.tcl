@@ -14,12 +14,15 @@
 # gained: a full reroute after repair_timing took setup at SS from -15.8 to
 # -114.0 ps (run r18: an HB4xp67 of 191 ps at SS on a clock-gate enable
 # path), and incremental routes of the changed nets left 535 to 1,649 router
-# violations.
+# violations. A hold end that no swap can lift therefore gets a delay cell of
+# its own (flow/eco_hold.tcl), with every other cell locked and only the nets
+# it cuts routed again.
 source flow/setup.tcl
 source flow/repair.tcl
 source flow/routed.tcl
 source flow/figures.tcl
 source flow/eco_vt.tcl
+source flow/eco_hold.tcl
 set stage eco
 file mkdir $build_dir/$stage
 
@@ -52,6 +55,15 @@ puts [format "eco: %d cells to LVT, %d to RVT; setup WNS slow %.1f ps, hold WNS 
 report_leakage $stage output
 if {$to_lvt > 0} {
   error "eco: $to_lvt cells went to LVT on the recovered database (build/flow/eco/vt_swaps.txt)"
+}
+
+# delay cells where no swap is left, and a route of the nets they cut
+set changed [eco_hold_cells $eco_hold_margin $eco_setup_margin]
+if {[llength $changed]} {
+  route_in_detail $stage
+  fill_rows
+  puts [format "eco: %d delay cells; setup WNS slow %.1f ps, hold WNS slow %.1f, fast %.1f ps" \
+    [llength $changed] [vt_worst slow max] [vt_worst slow min] [vt_worst fast min]]
 }
 
 write_routed $stage
