@@ -178,10 +178,10 @@ You need no phase relation between the two clocks, since every crossing between 
 inside the block. Each clock pin feeds the block's own tree. The specification states no input
 transition for the clock pins, and the trees were built and signed off with each clock pin driven by a
 ``BUFx2_ASAP7_75t_R``, so drive each pin at least that strongly. The clock pin capacitance in the SS
-models of release 2.0 is 6.8 fF for ``clk`` and 3.5 fF for ``pclk`` (5.1 and 3.2 fF in release 1.4).
+models of release 2.1 is 5.1 fF for ``clk`` and 3.3 fF for ``pclk`` (6.8 and 3.5 fF in release 2.0).
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin.
-Balance the clocks of the neighboring registers against that arrival. Sign-off run r30 (release 2.0)
+Balance the clocks of the neighboring registers against that arrival. Sign-off run r31b (release 2.1)
 measured it under the block's own constraints, and the timing models carry the insertion delay without
 on-chip variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge):
 
@@ -195,22 +195,23 @@ on-chip variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising
      - ``pclk``, mean register arrival
      - ``pclk``, model min to max
    * - SS
-     - 466 ps
-     - 365 to 507 ps
-     - 167 ps
-     - 115 to 127 ps
+     - 422 ps
+     - 319 to 451 ps
+     - 165 ps
+     - 116 to 125 ps
    * - TT
-     - 340 ps
-     - 274 to 377 ps
-     - 118 ps
-     - 86 to 93 ps
+     - 306 ps
+     - 239 to 328 ps
+     - 116 ps
+     - 85 to 91 ps
    * - FF
-     - 270 ps
-     - 222 to 305 ps
-     - 90 ps
-     - 69 to 74 ps
+     - 240 ps
+     - 190 to 259 ps
+     - 89 ps
+     - 68 to 73 ps
 
-Release 1.4's figures (run r24) were 461, 337 and 267 ps for ``clk`` and 161, 115 and 88 ps for ``pclk``.
+Release 2.0's mean register arrivals (run r30) were 466, 340 and 270 ps for ``clk`` and 167, 118 and 90
+ps for ``pclk``; release 1.4's (run r24) 461, 337 and 267 ps and 161, 115 and 88 ps.
 
 Resets
 ======
@@ -473,6 +474,20 @@ of ``clk``, 508 to 507 ps.
 The seven SRAM clocks are gated inside the block, so a macro's clock runs only in cycles in which it is
 accessed and in scan shift. Nothing at the top changes for this; scan shift runs every gated clock.
 The power feed is unchanged; the block draws less (*idetx closure report*, section Release 2.0).
+
+Release 2.1
+===========
+
+Release 2.1 mends the credit count and the descriptor queue at the link-layer output (*idetx closure
+report*, section Release 2.1). A credit that finds the outstanding count at the pins at zero is now
+ignored also in the cycle of a beat and the cycle before, so a link layer that returns credit only for
+beats it has received sees no change, and one that holds ``ll_credit`` high while idle no longer gets a
+beat beyond CREDIT_LIMIT. Ports, registers, modes, constraints, budgets, the outline, the pins and the
+abstract are release 2.0's.
+
+Load the six new timing models from ``views/`` and time the block's ports at the top again. The
+placement and the clock tree are new, and the clock insertion delay that every arc counts from fell by
+about 45 ps at SS (see `Clocks`_).
 
 Views
 =====

@@ -1013,3 +1013,9 @@ clock gates and spares are RVT except where a path needs LVT (`Threshold voltage
 proved equivalent to its release 1.4 version. Release 1.4's testbench is the locked one. Sign-off run r30
 (run record *Release 2.0: hold at FF and the build in one command, runs r29 and r30*), a build from an
 empty folder in one ``make signoff``, ends SIGNOFF PASS.
+
+Release 2.1 mends two faults at the link-layer output: a credit that finds the outstanding count at the
+pins at zero is ignored also in the cycle of a beat and the cycle before it, and a descriptor whose
+partner's row is being written no longer leaves the reader's two-entry register empty for a cycle
+(*idetx interface*, sections Link layer and Requests that meet). Sign-off run r31b (run record *Release
+2.1: credit count and descriptor row copy, runs r31 and r31b*) ends SIGNOFF PASS on a layout built from an empty folder (run r31) and finished by the ECO's delay cells.

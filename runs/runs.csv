@@ -69,3 +69,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 25d-eco-r29,2026-12-28,c972a36,eco,10.1,0.0,6.0,0,78039,12423,,
 25e-signoff-r29,2026-12-29,669ff2a,final,10.1,0.0,6.0,0,78039,12423,51.0,0
 25f-signoff-r30,2026-12-29,669ff2a,final,10.1,0.0,6.0,0,78039,12423,51.0,0
+26a-groute-r31,2026-12-29,486bf25,groute,-51.3,-231.4,-2.7,0,78016,12391,,
+26b-route-r31,2026-12-29,486bf25,route,-44.4,-339.7,-3.0,0,78016,12391,,0
+26c-eco-r31,2026-12-29,486bf25,eco,10.0,0.0,-0.9,0,78016,12391,,
+26d-signoff-r31,2026-12-30,486bf25,final,10.0,0.0,-0.9,0,78016,12391,50.9,0
+26e-eco-r31b,2026-12-30,f2f8e63,eco,10.0,0.0,6.3,0,78018,12391,,0
+26f-signoff-r31b,2026-12-30,fe6a5d1,final,10.0,0.0,6.3,0,78018,12391,50.9,0

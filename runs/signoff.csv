@@ -7,19 +7,19 @@ idetx,bench_passthrough_latency_cycles,2
 idetx,bench_read_beats_per_kcycle,1000
 idetx,bench_steady_end_ns,4960
 idetx,bench_steady_start_ns,1960
-idetx,cell_area_um2,12423.2
+idetx,cell_area_um2,12391.1
 idetx,core_area_um2,42587.4
 idetx,die_area_um2,44425.8
-idetx,excepted_endpoints,2076
+idetx,excepted_endpoints,2078
 idetx,exceptions,16
-idetx,hold_slack_ns,0.006018
+idetx,hold_slack_ns,0.00629
 idetx,max_delays_ns,1
 idetx,period_ns,1
-idetx,power_mw,64.6181
-idetx,setup_slack_ns,0.010061
-idetx,synth_cells,63882
-idetx,timed_endpoints,55152
-idetx,wire_length_um,747618
+idetx,power_mw,64.4498
+idetx,setup_slack_ns,0.010034
+idetx,synth_cells,65185
+idetx,timed_endpoints,55156
+idetx,wire_length_um,738837
 idetx-idle,bench_cycles,5428
 idetx-idle,bench_mac_latency_cycles,7
 idetx-idle,bench_onebeat_mac_latency_cycles,10

@@ -8,7 +8,7 @@ and sends it on a 256-bit link-layer port at one beat per cycle. It also carries
 across the block through two register stages. The block is SystemVerilog, hardened flat in ASAP7 at
 1.0 GHz with seven SRAM macros, on a frozen die of 257.094 x 172.800 um.
 
-![Routed layout of run r30 (release 2.0): the seven SRAMs in dark grey along the south edge, signal wires M2 to M7](runs/layout_route.png)
+![Routed layout of run r31b (release 2.1): the seven SRAMs in dark grey along the south edge, signal wires M2 to M7](runs/layout_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings are in
@@ -22,11 +22,36 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | 1.2 | d78c884 | the block, signed off | `git checkout d78c884`, then `make signoff` from an empty `build/` | r23, SIGNOFF PASS |
 | 1.3 | 0283dee (stage inputs of c4bbae4) | spare-cell groups in the base, for later metal-only changes | `git checkout 3a18122`, then `make signoff-release-1.3` from an empty `build/` | r24, SIGNOFF PASS |
 | 1.4 | 3a18122 (change stage inputs of 1ea0fb2) | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | `git checkout 3a18122`, then `make signoff-release-1.4` from an empty `build/` | 23e on r24's base, SIGNOFF PASS; again r25 on a base rebuilt from empty, SIGNOFF PASS |
-| 2.0 | this commit (views of 669ff2a, stage inputs of c972a36) | STATUS.IDLE in the RTL; SRAM clock gates, a threshold-voltage plan and a recovery stage, for power | `make signoff` from an empty `build/` at this commit | r30 (one command from empty), SIGNOFF PASS |
+| 2.0 | 88b4132 (views of 669ff2a, stage inputs of c972a36) | STATUS.IDLE in the RTL; SRAM clock gates, a threshold-voltage plan and a recovery stage, for power | `git checkout 88b4132`, then `make signoff` from an empty `build/` | r30 (one command from empty), SIGNOFF PASS |
+| 2.1 | this commit (views of fe6a5d1, stage inputs of f2f8e63) | the credit count and the descriptor row copy mended at the link-layer output; a delay-cell step in the ECO | `make signoff` at this commit | r31b, SIGNOFF PASS |
 
 Sign-off of the commits of releases 1.2 to 1.4 now ends with a `lock` failure on `tb/` alone, since
 the locked testbench is that of release 2.0 (release 1.4's testbench, folded into main). Their sign-off
 records stand.
+
+## Release 2.1
+
+Release 2.1 mends two faults of release 2.0 at the link-layer output (*idetx closure report*, section
+Release 2.1):
+
+* a credit that finds the count at the pins at zero is ignored, also in the cycle of a beat sent and the
+  cycle before it (release 2.0 counted it and sent one beat more than CREDIT_LIMIT);
+* a descriptor whose partner's row is being written is served from the staging registers through the row
+  buffer, so the reader's two-entry register covers the row write (release 2.0 left one idle output
+  cycle between back-to-back TLPs).
+
+The unit benches `ll_credit_tb` and `descq_tb` fail on release 2.0's units and pass on release 2.1's.
+The outline, pins and abstract are release 2.0's, byte for byte; the six timing models are new. The
+flow's ECO now puts a delay cell in front of a hold end that no threshold-voltage swap can lift, and
+routes the nets it cuts again (`flow/eco_hold.tcl`); it placed two on SRAM data inputs.
+
+Run r31 built every stage of 486bf25 (the mended RTL) from a clean clone and an empty `build/`, and ended
+with -0.9 ps of hold at FF on `u_txbuf.u_txb2.u_ram/wd_in[10]`. Run r31b is that build with the ECO,
+final stage and views of f2f8e63 run again (the stages to the recovery were up to date), then `make
+signoff SIGNOFF_CORES=14 SIGNOFF_ARGS=--record` at fe6a5d1 on a clean checkout, with the project's
+own checks and gate-level bench run beside the sign-off. It ends **SIGNOFF PASS** (29 checks passed, `record` not applicable in a run that writes it), with hold at FF +6.3 ps (a scan-in pin of a spare flop), and the project's own checks (9 of 9), the floorplan and view checks, the gate-level bench (24 of 24) pass on the same build. The power report at rest was started on that build but had not finished when the release was recorded, so release 2.1's power at rest is not measured. The run record is
+[runs/26](runs/26-release-2.1.rst). Release 2.1 was not built from an empty `build/` in one command at
+its final commit; its stage inputs to the recovery are those of run r31, which was.
 
 ## Release 2.0
 
@@ -55,43 +80,57 @@ equal at every stage. The run records are [runs/24](runs/24-release-2.0.rst) and
 
 ## Targets and measured results
 
-Release 2.0 against release 1.4. Release 1.4's figures come from its sign-off at 3a18122 before the
-lock changed (power) and from run 23e (the rest); its power at rest from the project's power report on
-run r25's final database (`runs/power_1.4_baseline.txt`). Release 2.0's figures come from run r30
-unless the row names another run.
+Release 2.0's targets, against release 1.4. Release 1.4's figures come from its sign-off at 3a18122
+before the lock changed (power) and from run 23e (the rest); its power at rest from the project's power
+report on run r25's final database (`runs/power_1.4_baseline.txt`). Release 2.0's figures come from run
+r30, and release 2.1's from run r31b (sign-off at fe6a5d1), unless the row names another run. The
+project's own checks are `make own-checks` (SRAM paths, spares, SLVT share, hold cells, overflow, clock,
+four-state run, scan shift), `make power-report` and `make gate-sim`.
 
-| target (specification) | limit | release 1.4 | release 2.0 | run |
+| target (specification) | limit | release 1.4 | release 2.0 (r30) | release 2.1 (r31b) |
 | --- | --- | --- | --- | --- |
-| power at rest at SS, the project's report (macros' Liberty power, without the stated 20 mW) | at most 40% of release 1.4's, 10.791 mW | 26.978 mW | 7.550 mW (28.0%) | r30; `make power-report` |
-| leakage, `leakage_power_mw` (sign-off goal) | at most 1.517 mW | 1.686 mW | 1.384 mW | r30 |
-| power on the sustained workload, `power_mw` (sign-off goal) | at most 70.0 mW | 73.74 mW | 64.62 mW | r30 |
-| power by part: clock, sequential, combinational, macro (sign-off) | reported | 8.81, 9.73, 14.65, 40.55 mW | 8.56, 8.83, 15.40, 31.83 mW | r30 |
-| internal, switching (sign-off) | reported | 37.80, 14.25 mW | 28.85, 14.39 mW | r30 |
-| output beats per 1000 cycles; MAC latency sustained and one-beat; pass-through | 1000; at most 11; exactly 2 | 1000; 7 and 10; 2 | 1000; 7 and 10; 2 | r30 |
-| testbench, coverage | every run passes; 90% lines and branches | 16 of 16; 100%, 99.7% | 16 of 16; 100%, 99.7% | r30 |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90% | 96.7% and 90% (survivors 23, 95, 101) | r30 |
-| bench on the final netlist (gatesim); equivalence to the RTL | passes; proved | 24 of 24; pass | 24 of 24; equiv and rtl pass | r30 |
-| setup, func, SS / TT / FF (margin 8 ps at SS) | 0 or more | +12.0 / +255.6 / +309.2 ps | +10.1 / +185.6 / +254.7 ps | r30 |
-| hold, func and shift, SS / TT / FF (margin 4 ps) | 0 or more | +17.6 / +12.1 / +3.3 ps | +30.5 / +16.4 / +6.0 ps | r30 |
-| setup, shift mode, SS | 0 or more | +193.6 ps | +207.8 ps | r30 |
-| port-register skew from the mean | 50 ps | 35.1 ps | 39.1 ps | r30 |
-| clock slew at TT | at most 60 ps | 47.3 ps | 48.0 ps | r30 |
-| static IR drop at SS | at most 3% per rail | 2.43% | 1.93% (12.2 mV) | r30 |
-| wire length, vias | reported | 725,505 um, 826,202 | 747,618 um, 853,542 | r30 |
-| placed cells, cell area, utilization | 40 to 55% | 76,512, 12,168 um2, 50.4% | 78,039, 12,423 um2, 51.0% | r30 |
-| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | r30 |
-| die, outline and pins | release 1.4's | 257.094 x 172.800 um | equal; the abstract equals release 1.4's byte for byte | r30 |
-| committed views equal to the rebuilt ones | within 1% | 7 of 7 | 7 of 7, equal | r30 |
-| SRAM paths, SS setup and FF hold, every macro pin group (own check) | 8 ps and 4 ps | not measured (no gates) | setup +11.9 ps (u_txb1 wd_in), hold +6.0 ps (u_txb0 wd_in); gate enables +43.3 ps setup (u_txb2) | r30; `scripts/check_macro_paths.tcl` |
-| spare cells: share, farthest logic cell (own check) | 1 to 2%, at most 40 um | 1.57%, 38.7 um | 1.59% (123 groups), 29.7 um | r30; `scripts/check_spares.tcl` |
-| SLVT share; hold cells (own checks) | at most 35%; under 8% of cell area | 0%; 2.43% | 0%; 2.40% of cell area (2,927 cells) | r30 |
-| global-route overflow (own check) | zero | zero | zero in the full route and both incremental ones, 19.8% usage | r30 groute; `scripts/check_overflow.tcl` |
-| scan chains (own check) | 15 on `clk` within 5%, 1 on `pclk`, each shifts | 849 to 850, 71; all 16 shift | 850 to 851 flops on `clk`, 71 on `pclk`, spares included; all 16 shift | r30; `scripts/scan_shift.sh` |
-| no unknown control output after reset (four-state Icarus run) | none | none | none | r30; `scripts/four_state.sh` |
-| gate-level bench with the kit's cell models | passes | 24 of 24 | 24 of 24 runs | r30; `make gate-sim` |
-| builds of one commit from empty folders | equal | equal at every stage (r24, r24b) | r30 (from empty, one command) and r29 equal at all ten stages, synthesis to final (669ff2a); r26 and r26b equal to routing (d44a476); r28 and r28b to global route (76dc8da) | `scripts/stage_hashes.sh` |
+| power at rest at SS, the project's report (macros' Liberty power, without the stated 20 mW) | at most 40% of release 1.4's, 10.791 mW | 26.978 mW | 7.550 mW (28.0%) | not measured: the report on r31b's database was still building its bench when this release landed |
+| leakage, `leakage_power_mw` (sign-off goal) | at most 1.517 mW | 1.686 mW | 1.384 mW | 1.380 mW |
+| power on the sustained workload, `power_mw` (sign-off goal) | at most 70.0 mW | 73.74 mW | 64.62 mW | 64.45 mW |
+| power by part: clock, sequential, combinational, macro (sign-off) | reported | 8.81, 9.73, 14.65, 40.55 mW | 8.56, 8.83, 15.40, 31.83 mW | 8.54, 8.78, 15.18, 31.95 mW |
+| internal, switching (sign-off) | reported | 37.80, 14.25 mW | 28.85, 14.39 mW | 28.79, 14.28 mW |
+| output beats per 1000 cycles; MAC latency sustained and one-beat; pass-through | 1000; at most 11; exactly 2 | 1000; 7 and 10; 2 | 1000; 7 and 10; 2 | 1000; 7 and 10; 2 |
+| testbench, coverage | every run passes; 90% lines and branches | 16 of 16; 100%, 99.7% | 16 of 16; 100%, 99.7% | 16 of 16; 100%, 99.7% |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% | 96.7% and 90% (survivors 23, 95, 101) | 96.7% and 90% (survivors 23, 95, 101) |
+| bench on the final netlist (gatesim); equivalence to the RTL | passes; proved | 24 of 24; pass | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass |
+| setup, func, SS / TT / FF (margin 8 ps at SS) | 0 or more | +12.0 / +255.6 / +309.2 ps | +10.1 / +185.6 / +254.7 ps | +10.0 / +161.0 / +239.4 ps |
+| hold, func and shift, SS / TT / FF (margin 4 ps) | 0 or more | +17.6 / +12.1 / +3.3 ps | +30.5 / +16.4 / +6.0 ps | +25.8 / +15.7 / +6.3 ps |
+| setup, shift mode, SS | 0 or more | +193.6 ps | +207.8 ps | +174.4 ps |
+| port-register skew from the mean | 50 ps | 35.1 ps | 39.1 ps | 21.2 ps |
+| clock slew at TT | at most 60 ps | 47.3 ps | 48.0 ps | 57.1 ps |
+| static IR drop at SS | at most 3% per rail | 2.43% | 1.93% (12.2 mV) | 1.89% (11.9 mV) |
+| wire length, vias | reported | 725,505 um, 826,202 | 747,618 um, 853,542 | 738,837 um, 845,920 |
+| placed cells, cell area, utilization | 40 to 55% | 76,512, 12,168 um2, 50.4% | 78,039, 12,423 um2, 51.0% | 78,018, 12,391 um2, 50.9% |
+| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
+| die, outline and pins | release 1.4's | 257.094 x 172.800 um | equal; the abstract equals release 1.4's byte for byte | equal; the abstract equals release 2.0's byte for byte |
+| committed views equal to the rebuilt ones | within 1% | 7 of 7 | 7 of 7, equal | 7 of 7, equal |
+| SRAM paths, SS setup and FF hold, every macro pin group (own check) | 8 ps and 4 ps | not measured (no gates) | setup +11.9 ps (u_txb1 wd_in), hold +6.0 ps (u_txb0 wd_in); gate enables +43.3 ps setup (u_txb2) | setup +10.4 ps (u_txb0 and u_txb2 wd_in), hold +6.3 ps (u_txb0 wd_in); gate enables +26.9 ps setup (u_txb1); `scripts/check_macro_paths.tcl` |
+| spare cells: share, farthest logic cell (own check) | 1 to 2%, at most 40 um | 1.57%, 38.7 um | 1.59% (123 groups), 29.7 um | 1.60% (124 groups), 38.2 um; `scripts/check_spares.tcl` |
+| SLVT share; hold cells (own checks) | at most 35%; under 8% of cell area | 0%; 2.43% | 0%; 2.40% of cell area (2,927 cells) | 0%; 2.36% of cell area (2,863 cells) |
+| global-route overflow (own check) | zero | zero | zero in the full route and both incremental ones, 19.8% usage | zero in the full route and both incremental ones, 19.57% usage (r31 groute); `scripts/check_overflow.tcl` |
+| scan chains (own check) | 15 on `clk` within 5%, 1 on `pclk`, each shifts | 849 to 850, 71; all 16 shift | 850 to 851 flops on `clk`, 71 on `pclk`, spares included; all 16 shift | 850 to 851 flops on `clk`, 71 on `pclk`, spares included; all 16 shift; `scripts/scan_shift.sh` |
+| no unknown control output after reset (four-state Icarus run) | none | none | none | none |
+| gate-level bench with the kit's cell models | passes | 24 of 24 | 24 of 24 runs | 24 of 24 runs; `make gate-sim` |
+| builds of one commit from empty folders | equal | equal at every stage (r24, r24b) | r30 (from empty, one command) and r29 equal at all ten stages, synthesis to final (669ff2a); r26 and r26b equal to routing (d44a476); r28 and r28b to global route (76dc8da) | r31 from empty at 486bf25; no twin build of release 2.1 |
 
 ## Closed and open
+
+Closed in release 2.1:
+
+* **Credits that find the count at zero**: ignored, also in the cycle of a beat sent and the cycle
+  before (`ll_credit_tb`: CREDIT_LIMIT 1 to 4 with a credit in those cycles, `ll_credit` high throughout,
+  the c+3 turnaround and one beat per cycle at CREDIT_LIMIT d+3).
+* **Descriptor row write**: no idle output cycle between back-to-back TLPs when a descriptor's partner
+  row is written (`descq_tb`: the fourth read's push swept over 41 cycles, and a descriptor pushed in
+  cycle p at the head by p+2 in random traffic).
+* **Temporary files**: every tool run of the flow writes them in an emptied folder of its own under
+  `build/`, so that no file left by another build reaches the views.
+* **Hold at FF after the new layout**: run r31 ended at -0.9 ps on an SRAM data input; the ECO's delay cells (`flow/eco_hold.tcl`) took it to +12.9 ps, and sign-off of run r31b reads +6.3 ps at FF (a spare flop's scan-in pin), over the 4 ps margin.
 
 Closed in release 2.0:
 
@@ -117,6 +156,20 @@ Closed in release 2.0:
 
 Open:
 
+* **Power at rest of release 2.1** is not measured: `make power-report` on run r31b's database had not
+  finished when the release was recorded. Release 2.0's 7.550 mW (run r30) is the last measured figure.
+* **Release 2.1 from an empty `build/` in one command**: run r31 built every stage of 486bf25 from
+  empty, but its ECO, final stage and views were made again at f2f8e63 on that build (run r31b), and the
+  sign-off of fe6a5d1 ran on it, with the project's checks beside it rather than after it. No twin
+  build compares release 2.1's stages.
+* **Unit benches of release 2.1**: `descq_tb` holds a descriptor to its head by two cycles after its
+  push, tighter than the output needs, so a correct change that adds a cycle of queue latency would
+  fail it; the random phases of `ll_credit_tb` check the interface's bound alone, and the exact c+3
+  turnaround only in its directed cases. A link layer that returns a credit in the cycle of its beat
+  (d of 0) finds the count at zero and loses it; one beat per cycle then needs CREDIT_LIMIT 4.
+* **The ECO's delay cells** are placed with every other cell locked and their nets routed again; the
+  detailed route of run r31b ended with no violation, but whether it moved other nets' wires was not
+  checked, and more than two cells have not been tried.
 * **Gates ahead of a unit's gates** (clock at rest) were not added; see the closure report, section
   Release 2.0, What limits further recovery.
 * **Proofs against release 1.4** cover the four changed units with their macro models; the top level is
@@ -167,5 +220,5 @@ ECO figures equal r23's, and its abstract and six timing models equal the commit
 byte; that run ended SIGNOFF PASS in 108 minutes. Builds at other thread counts were not compared,
 and the committed views equal only a build that repeats this one. `make signoff` of 3a18122 from a clean checkout and an empty `build/` took 4 h 32 min on 15 cores for
 both releases 1.3 and 1.4. For release 2.0, run r30 (`make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of
-669ff2a and an empty `build/`) took 3 h 4 min on 15 cores: the stages 115 minutes, sign-off 38 at `-j 12`, the project's checks 30, most of them in the gate-level bench. The run records are in
+669ff2a and an empty `build/`) took 3 h 4 min on 15 cores: the stages 115 minutes, sign-off 38 at `-j 12`, the project's checks 30, most of them in the gate-level bench. For release 2.1, run r31 (486bf25 from an empty `build/`) took 2 h 4 min to the views, and the ECO of run r31b 33 minutes with its detailed route. The run records are in
 [runs/](runs/runs.csv).
