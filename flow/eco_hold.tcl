@@ -45,8 +45,20 @@ proc eco_hold_cells {hold_margin setup_margin} {
     set before [vt_hold_at [list $pin]]
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     set label eco_hold[llength $changed]
+    # A spare flop is dont_touch (flow/spares.tcl), and insert_buffer refuses a
+    # load pin of it (RSZ-3017, run r32 on spare_8_flop0/SI). The flag is lifted
+    # for the insertion alone: the spare keeps its cell and place, and only the
+    # net in front of its pin is cut.
+    set load [sta::sta_to_db_inst [$pin instance]]
+    set untouched [$load isDoNotTouch]
+    if {$untouched} {
+      $load setDoNotTouch 0
+    }
     insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [list $pin] \
       -buffer_name $label -net_name ${label}_net
+    if {$untouched} {
+      $load setDoNotTouch 1
+    }
     set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] 0]
     set buffer [$driver instance]
     set chosen ""
