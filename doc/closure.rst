@@ -4,7 +4,7 @@ idetx closure report
 
 idetx, the transmit integrity engine of the host port, is hardened as one flat level in ASAP7 at 1.0 GHz,
 with seven SRAM macros, 123 spare-cell groups and about 78,000 placed cells on a die of 257.094 x
-172.800 um. Release 2.1 (`Release 2.1 (run r31b)`_) mends two faults at the link-layer output on release
+172.800 um. Release 2.1 (`Release 2.1 (run r32b)`_) mends two faults at the link-layer output on release
 2.0's outline and pins. Release 2.0 (`Release 2.0 (run r30)`_) folds STATUS.IDLE into the RTL and recovers power
 on release 1.4's outline and pins; its build from an empty ``build/`` in one ``make signoff``, run r30, ends SIGNOFF PASS. The sections after it keep
 the figures of release 1.3 (run r24, SIGNOFF PASS) and of release 1.4, which added STATUS.IDLE to that
@@ -12,7 +12,7 @@ layout as a metal-only change (run 23e, SIGNOFF PASS). The SRAM macros come with
 every timing path through a macro, the macro power and the IR drop are estimates, and they are marked as
 such where they appear.
 
-Release 2.1 (run r31b)
+Release 2.1 (run r32b)
 ======================
 
 Release 2.1 changes two units of the link-layer output (*idetx interface*, sections Link layer and
@@ -32,46 +32,54 @@ the pin under 10 ps, placed with every other cell locked, after which the nets i
 again, globally and in detail. In run r31b it placed two HB1xp67, on ``wd_in[10]`` (-0.9 to +12.9 ps)
 and ``wd_in[25]`` (+2.7 to +16.6 ps); the detailed route ended with no violation in 25 minutes.
 
-.. list-table:: Release 2.1 against release 2.0 (runs r30 and r31b)
+Run r32 built the same stage inputs from empty again, and its clock stage's mirroring gave one cell
+another orientation than r31's (``optimize_mirroring`` at 8 threads does not repeat; at one thread it
+did in three trials), so its layout is a new one. Its ECO found five ends under the margin, one of them
+a spare flop's scan input, where insert_buffer refused the dont_touch spare (RSZ-3017). The ECO now
+clears the spare's flag for that insertion alone. In run r32b it placed five HB1xp67 (worst before
+-0.9 ps, after +6.0 ps at FF), and only the ten nets that they cut or drive have new wires
+(``scripts/def_diff.py``). Release 2.1's figures below are run r32b's.
+
+.. list-table:: Release 2.1 against release 2.0 (runs r30 and r32b)
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
      - release 2.0 (r30)
-     - release 2.1 (r31b)
+     - release 2.1 (r32b)
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS (29 passed)
    * - setup, func, SS / TT / FF
      - +10.1 / +185.6 / +254.7 ps
-     - +10.0 / +161.0 / +239.4 ps
+     - +10.1 / +167.5 / +242.7 ps
    * - hold, func and shift, SS / TT / FF
      - +30.5 / +16.4 / +6.0 ps
-     - +25.8 / +15.7 / +6.3 ps
+     - +25.6 / +15.8 / +6.0 ps
    * - setup, shift, SS
      - +207.8 ps
-     - +174.4 ps
+     - +185.6 ps
    * - ``power_mw``, ``leakage_power_mw``
      - 64.62, 1.384 mW
-     - 64.45, 1.380 mW
+     - 64.46, 1.381 mW
    * - power at rest (project's report)
      - 7.550 mW
-     - not measured (the report had not finished)
+     - 7.500 mW
    * - port skew; clock slew at TT
      - 39.1 ps; 48.0 ps
-     - 21.2 ps; 57.1 ps
+     - 21.2 ps; 52.6 ps
    * - static IR drop at SS
      - 1.93% (12.2 mV)
      - 1.89% (11.9 mV)
    * - placed cells, cell area, utilization
      - 78,039, 12,423 um2, 51.0%
-     - 78,018, 12,391 um2, 50.9%
+     - 78,020, 12,391 um2, 50.9%
    * - wire length, vias
      - 747,618 um, 853,542
-     - 738,837 um, 845,920
+     - 738,792 um, 845,110
    * - SRAM paths (own check)
      - setup +11.9 ps, hold +6.0 ps, gate enables +43.3 ps
-     - setup +10.4 ps, hold +6.3 ps, gate enables +26.9 ps
+     - setup +12.1 ps, hold +6.0 ps, gate enables +23.8 ps
 
 Release 2.0 (run r30)
 =====================

@@ -178,10 +178,10 @@ You need no phase relation between the two clocks, since every crossing between 
 inside the block. Each clock pin feeds the block's own tree. The specification states no input
 transition for the clock pins, and the trees were built and signed off with each clock pin driven by a
 ``BUFx2_ASAP7_75t_R``, so drive each pin at least that strongly. The clock pin capacitance in the SS
-models of release 2.1 is 5.1 fF for ``clk`` and 3.3 fF for ``pclk`` (6.8 and 3.5 fF in release 2.0).
+models of release 2.1 is 5.2 fF for ``clk`` and 3.3 fF for ``pclk`` (6.8 and 3.5 fF in release 2.0).
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin.
-Balance the clocks of the neighboring registers against that arrival. Sign-off run r31b (release 2.1)
+Balance the clocks of the neighboring registers against that arrival. Sign-off run r32b (release 2.1)
 measured it under the block's own constraints, and the timing models carry the insertion delay without
 on-chip variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge):
 
@@ -195,18 +195,18 @@ on-chip variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising
      - ``pclk``, mean register arrival
      - ``pclk``, model min to max
    * - SS
-     - 422 ps
-     - 319 to 451 ps
+     - 423 ps
+     - 318 to 455 ps
      - 165 ps
-     - 116 to 125 ps
+     - 116 to 126 ps
    * - TT
      - 306 ps
-     - 239 to 328 ps
-     - 116 ps
-     - 85 to 91 ps
+     - 238 to 332 ps
+     - 117 ps
+     - 85 to 92 ps
    * - FF
      - 240 ps
-     - 190 to 259 ps
+     - 190 to 262 ps
      - 89 ps
      - 68 to 73 ps
 
@@ -487,7 +487,7 @@ abstract are release 2.0's.
 
 Load the six new timing models from ``views/`` and time the block's ports at the top again. The
 placement and the clock tree are new, and the clock insertion delay that every arc counts from fell by
-about 45 ps at SS (see `Clocks`_).
+about 43 ps at SS, from 466 to 423 ps (see `Clocks`_).
 
 Views
 =====

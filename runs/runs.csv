@@ -75,3 +75,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 26d-signoff-r31,2026-12-30,486bf25,final,10.0,0.0,-0.9,0,78016,12391,50.9,0
 26e-eco-r31b,2026-12-30,f2f8e63,eco,10.0,0.0,6.3,0,78018,12391,,0
 26f-signoff-r31b,2026-12-30,fe6a5d1,final,10.0,0.0,6.3,0,78018,12391,50.9,0
+26g-groute-r32,2026-12-30,ef7376a,groute,-62.1,-265.8,-5.0,0,78015,12391,,
+26h-route-r32,2026-12-30,ef7376a,route,-38.1,-193.7,-3.1,0,78015,12391,,0
+26i-eco-r32b,2026-12-30,3c4d8ad,eco,10.1,0.0,6.0,0,78020,12391,,0
+26j-signoff-r32b,2026-12-30,2167b86,final,10.1,0.0,6.0,0,78020,12391,50.9,0

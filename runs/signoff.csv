@@ -12,14 +12,14 @@ idetx,core_area_um2,42587.4
 idetx,die_area_um2,44425.8
 idetx,excepted_endpoints,2078
 idetx,exceptions,16
-idetx,hold_slack_ns,0.00629
+idetx,hold_slack_ns,0.00602
 idetx,max_delays_ns,1
 idetx,period_ns,1
-idetx,power_mw,64.4498
-idetx,setup_slack_ns,0.010034
+idetx,power_mw,64.4609
+idetx,setup_slack_ns,0.01007
 idetx,synth_cells,65185
 idetx,timed_endpoints,55156
-idetx,wire_length_um,738837
+idetx,wire_length_um,738792
 idetx-idle,bench_cycles,5428
 idetx-idle,bench_mac_latency_cycles,7
 idetx-idle,bench_onebeat_mac_latency_cycles,10

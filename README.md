@@ -8,7 +8,7 @@ and sends it on a 256-bit link-layer port at one beat per cycle. It also carries
 across the block through two register stages. The block is SystemVerilog, hardened flat in ASAP7 at
 1.0 GHz with seven SRAM macros, on a frozen die of 257.094 x 172.800 um.
 
-![Routed layout of run r31b (release 2.1): the seven SRAMs in dark grey along the south edge, signal wires M2 to M7](runs/layout_route.png)
+![Routed layout of run r32b (release 2.1): the seven SRAMs in dark grey along the south edge, signal wires M2 to M7](runs/layout_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings are in
@@ -23,7 +23,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | 1.3 | 0283dee (stage inputs of c4bbae4) | spare-cell groups in the base, for later metal-only changes | `git checkout 3a18122`, then `make signoff-release-1.3` from an empty `build/` | r24, SIGNOFF PASS |
 | 1.4 | 3a18122 (change stage inputs of 1ea0fb2) | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | `git checkout 3a18122`, then `make signoff-release-1.4` from an empty `build/` | 23e on r24's base, SIGNOFF PASS; again r25 on a base rebuilt from empty, SIGNOFF PASS |
 | 2.0 | 88b4132 (views of 669ff2a, stage inputs of c972a36) | STATUS.IDLE in the RTL; SRAM clock gates, a threshold-voltage plan and a recovery stage, for power | `git checkout 88b4132`, then `make signoff` from an empty `build/` | r30 (one command from empty), SIGNOFF PASS |
-| 2.1 | this commit (views of fe6a5d1, stage inputs of f2f8e63) | the credit count and the descriptor row copy mended at the link-layer output; a delay-cell step in the ECO | `make signoff` at this commit | r31b, SIGNOFF PASS |
+| 2.1 | this commit (views of 2167b86, stage inputs of 3c4d8ad) | the credit count and the descriptor row copy mended at the link-layer output; a delay-cell step in the ECO | `make signoff` at this commit | r32b (stages to the recovery built from empty in run r32), SIGNOFF PASS |
 
 Sign-off of the commits of releases 1.2 to 1.4 now ends with a `lock` failure on `tb/` alone, since
 the locked testbench is that of release 2.0 (release 1.4's testbench, folded into main). Their sign-off
@@ -43,15 +43,25 @@ Release 2.1):
 The unit benches `ll_credit_tb` and `descq_tb` fail on release 2.0's units and pass on release 2.1's.
 The outline, pins and abstract are release 2.0's, byte for byte; the six timing models are new. The
 flow's ECO now puts a delay cell in front of a hold end that no threshold-voltage swap can lift, and
-routes the nets it cuts again (`flow/eco_hold.tcl`); it placed two on SRAM data inputs.
+routes the nets it cuts again (`flow/eco_hold.tcl`); in run r32b it placed five, four on SRAM data
+inputs and one on a spare flop's scan input.
 
-Run r31 built every stage of 486bf25 (the mended RTL) from a clean clone and an empty `build/`, and ended
-with -0.9 ps of hold at FF on `u_txbuf.u_txb2.u_ram/wd_in[10]`. Run r31b is that build with the ECO,
-final stage and views of f2f8e63 run again (the stages to the recovery were up to date), then `make
-signoff SIGNOFF_CORES=14 SIGNOFF_ARGS=--record` at fe6a5d1 on a clean checkout, with the project's
-own checks and gate-level bench run beside the sign-off. It ends **SIGNOFF PASS** (29 checks passed, `record` not applicable in a run that writes it), with hold at FF +6.3 ps (a scan-in pin of a spare flop), and the project's own checks (9 of 9), the floorplan and view checks, the gate-level bench (24 of 24) pass on the same build. The power report at rest was started on that build but had not finished when the release was recorded, so release 2.1's power at rest is not measured. The run record is
-[runs/26](runs/26-release-2.1.rst). Release 2.1 was not built from an empty `build/` in one command at
-its final commit; its stage inputs to the recovery are those of run r31, which was.
+Run r32 built every stage of ef7376a from a clean clone and an empty `build/` with one command,
+`make signoff SIGNOFF_CORES=14 SIGNOFF_ARGS=--record`. Its ECO stopped with RSZ-3017: one of its five
+hold ends under the 6 ps margin was a spare flop's scan input (`spare_8_flop0/SI`, +3.5 ps at FF), and
+insert_buffer refuses a pin of a dont_touch cell. The ECO now lifts the flag for that insertion alone
+(3c4d8ad). Run r32b is the same command on the same build at 3c4d8ad, where the stages to the
+recovery were up to date: the ECO placed five HB1xp67 and routed their ten nets again, and no other
+net's wires changed (`scripts/def_diff.py`, `runs/eco_wires_2.1.txt`). Its views were committed
+(2167b86), and the same command on a clean checkout of 2167b86 in that build ran the whole sign-off and
+then the project's checks. It ends **SIGNOFF PASS** (29 checks passed, `record` not applicable in a run
+that writes it), with hold at FF +6.0 ps (an SRAM data input), and the project's own checks (9 of 9), the
+floorplan and view checks, the gate-level bench (24 of 24) and the power report (7.500 mW at rest, 27.8% of release 1.4's)
+pass in the same command. The run record is [runs/26](runs/26-release-2.1.rst).
+
+Release 2.1 is therefore built from empty up to the recovery at stage inputs that this commit keeps,
+and from the ECO on at this commit. Its clock stage does not repeat exactly: run r32's mirroring moved
+one cell more than run r31's from an equal database (Open, below).
 
 ## Release 2.0
 
@@ -83,40 +93,40 @@ equal at every stage. The run records are [runs/24](runs/24-release-2.0.rst) and
 Release 2.0's targets, against release 1.4. Release 1.4's figures come from its sign-off at 3a18122
 before the lock changed (power) and from run 23e (the rest); its power at rest from the project's power
 report on run r25's final database (`runs/power_1.4_baseline.txt`). Release 2.0's figures come from run
-r30, and release 2.1's from run r31b (sign-off at fe6a5d1), unless the row names another run. The
+r30, and release 2.1's from run r32b (sign-off at 2167b86), unless the row names another run. The
 project's own checks are `make own-checks` (SRAM paths, spares, SLVT share, hold cells, overflow, clock,
 four-state run, scan shift), `make power-report` and `make gate-sim`.
 
-| target (specification) | limit | release 1.4 | release 2.0 (r30) | release 2.1 (r31b) |
+| target (specification) | limit | release 1.4 | release 2.0 (r30) | release 2.1 (r32b) |
 | --- | --- | --- | --- | --- |
-| power at rest at SS, the project's report (macros' Liberty power, without the stated 20 mW) | at most 40% of release 1.4's, 10.791 mW | 26.978 mW | 7.550 mW (28.0%) | not measured: the report on r31b's database was still building its bench when this release landed |
-| leakage, `leakage_power_mw` (sign-off goal) | at most 1.517 mW | 1.686 mW | 1.384 mW | 1.380 mW |
-| power on the sustained workload, `power_mw` (sign-off goal) | at most 70.0 mW | 73.74 mW | 64.62 mW | 64.45 mW |
-| power by part: clock, sequential, combinational, macro (sign-off) | reported | 8.81, 9.73, 14.65, 40.55 mW | 8.56, 8.83, 15.40, 31.83 mW | 8.54, 8.78, 15.18, 31.95 mW |
-| internal, switching (sign-off) | reported | 37.80, 14.25 mW | 28.85, 14.39 mW | 28.79, 14.28 mW |
+| power at rest at SS, the project's report (macros' Liberty power, without the stated 20 mW) | at most 40% of release 1.4's, 10.791 mW | 26.978 mW | 7.550 mW (28.0%) | 7.500 mW (27.8%); `runs/power_2.1.txt` |
+| leakage, `leakage_power_mw` (sign-off goal) | at most 1.517 mW | 1.686 mW | 1.384 mW | 1.381 mW |
+| power on the sustained workload, `power_mw` (sign-off goal) | at most 70.0 mW | 73.74 mW | 64.62 mW | 64.46 mW |
+| power by part: clock, sequential, combinational, macro (sign-off) | reported | 8.81, 9.73, 14.65, 40.55 mW | 8.56, 8.83, 15.40, 31.83 mW | 8.54, 8.78, 15.19, 31.95 mW |
+| internal, switching (sign-off) | reported | 37.80, 14.25 mW | 28.85, 14.39 mW | 28.80, 14.28 mW |
 | output beats per 1000 cycles; MAC latency sustained and one-beat; pass-through | 1000; at most 11; exactly 2 | 1000; 7 and 10; 2 | 1000; 7 and 10; 2 | 1000; 7 and 10; 2 |
 | testbench, coverage | every run passes; 90% lines and branches | 16 of 16; 100%, 99.7% | 16 of 16; 100%, 99.7% | 16 of 16; 100%, 99.7% |
 | mutants caught, all and control | 85% and 70% | 96.7% and 90% | 96.7% and 90% (survivors 23, 95, 101) | 96.7% and 90% (survivors 23, 95, 101) |
 | bench on the final netlist (gatesim); equivalence to the RTL | passes; proved | 24 of 24; pass | 24 of 24; equiv and rtl pass | 24 of 24; equiv and rtl pass |
-| setup, func, SS / TT / FF (margin 8 ps at SS) | 0 or more | +12.0 / +255.6 / +309.2 ps | +10.1 / +185.6 / +254.7 ps | +10.0 / +161.0 / +239.4 ps |
-| hold, func and shift, SS / TT / FF (margin 4 ps) | 0 or more | +17.6 / +12.1 / +3.3 ps | +30.5 / +16.4 / +6.0 ps | +25.8 / +15.7 / +6.3 ps |
-| setup, shift mode, SS | 0 or more | +193.6 ps | +207.8 ps | +174.4 ps |
+| setup, func, SS / TT / FF (margin 8 ps at SS) | 0 or more | +12.0 / +255.6 / +309.2 ps | +10.1 / +185.6 / +254.7 ps | +10.1 / +167.5 / +242.7 ps |
+| hold, func and shift, SS / TT / FF (margin 4 ps) | 0 or more | +17.6 / +12.1 / +3.3 ps | +30.5 / +16.4 / +6.0 ps | +25.6 / +15.8 / +6.0 ps |
+| setup, shift mode, SS | 0 or more | +193.6 ps | +207.8 ps | +185.6 ps |
 | port-register skew from the mean | 50 ps | 35.1 ps | 39.1 ps | 21.2 ps |
-| clock slew at TT | at most 60 ps | 47.3 ps | 48.0 ps | 57.1 ps |
+| clock slew at TT | at most 60 ps | 47.3 ps | 48.0 ps | 52.6 ps |
 | static IR drop at SS | at most 3% per rail | 2.43% | 1.93% (12.2 mV) | 1.89% (11.9 mV) |
-| wire length, vias | reported | 725,505 um, 826,202 | 747,618 um, 853,542 | 738,837 um, 845,920 |
-| placed cells, cell area, utilization | 40 to 55% | 76,512, 12,168 um2, 50.4% | 78,039, 12,423 um2, 51.0% | 78,018, 12,391 um2, 50.9% |
+| wire length, vias | reported | 725,505 um, 826,202 | 747,618 um, 853,542 | 738,792 um, 845,110 |
+| placed cells, cell area, utilization | 40 to 55% | 76,512, 12,168 um2, 50.4% | 78,039, 12,423 um2, 51.0% | 78,020, 12,391 um2, 50.9% |
 | DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
 | die, outline and pins | release 1.4's | 257.094 x 172.800 um | equal; the abstract equals release 1.4's byte for byte | equal; the abstract equals release 2.0's byte for byte |
 | committed views equal to the rebuilt ones | within 1% | 7 of 7 | 7 of 7, equal | 7 of 7, equal |
-| SRAM paths, SS setup and FF hold, every macro pin group (own check) | 8 ps and 4 ps | not measured (no gates) | setup +11.9 ps (u_txb1 wd_in), hold +6.0 ps (u_txb0 wd_in); gate enables +43.3 ps setup (u_txb2) | setup +10.4 ps (u_txb0 and u_txb2 wd_in), hold +6.3 ps (u_txb0 wd_in); gate enables +26.9 ps setup (u_txb1); `scripts/check_macro_paths.tcl` |
+| SRAM paths, SS setup and FF hold, every macro pin group (own check) | 8 ps and 4 ps | not measured (no gates) | setup +11.9 ps (u_txb1 wd_in), hold +6.0 ps (u_txb0 wd_in); gate enables +43.3 ps setup (u_txb2) | setup +12.1 ps (u_txb3 wd_in), hold +6.0 ps (u_txb0 wd_in); gate enables +23.8 ps setup (u_txb1); `scripts/check_macro_paths.tcl` |
 | spare cells: share, farthest logic cell (own check) | 1 to 2%, at most 40 um | 1.57%, 38.7 um | 1.59% (123 groups), 29.7 um | 1.60% (124 groups), 38.2 um; `scripts/check_spares.tcl` |
-| SLVT share; hold cells (own checks) | at most 35%; under 8% of cell area | 0%; 2.43% | 0%; 2.40% of cell area (2,927 cells) | 0%; 2.36% of cell area (2,863 cells) |
-| global-route overflow (own check) | zero | zero | zero in the full route and both incremental ones, 19.8% usage | zero in the full route and both incremental ones, 19.57% usage (r31 groute); `scripts/check_overflow.tcl` |
+| SLVT share; hold cells (own checks) | at most 35%; under 8% of cell area | 0%; 2.43% | 0%; 2.40% of cell area (2,927 cells) | 0%; 2.36% of cell area (2,862 cells) |
+| global-route overflow (own check) | zero | zero | zero in the full route and both incremental ones, 19.8% usage | zero in the full route and both incremental ones, 19.57% usage (r32 groute); `scripts/check_overflow.tcl` |
 | scan chains (own check) | 15 on `clk` within 5%, 1 on `pclk`, each shifts | 849 to 850, 71; all 16 shift | 850 to 851 flops on `clk`, 71 on `pclk`, spares included; all 16 shift | 850 to 851 flops on `clk`, 71 on `pclk`, spares included; all 16 shift; `scripts/scan_shift.sh` |
 | no unknown control output after reset (four-state Icarus run) | none | none | none | none |
 | gate-level bench with the kit's cell models | passes | 24 of 24 | 24 of 24 runs | 24 of 24 runs; `make gate-sim` |
-| builds of one commit from empty folders | equal | equal at every stage (r24, r24b) | r30 (from empty, one command) and r29 equal at all ten stages, synthesis to final (669ff2a); r26 and r26b equal to routing (d44a476); r28 and r28b to global route (76dc8da) | r31 from empty at 486bf25; no twin build of release 2.1 |
+| builds of one commit from empty folders | equal | equal at every stage (r24, r24b) | r30 (from empty, one command) and r29 equal at all ten stages, synthesis to final (669ff2a); r26 and r26b equal to routing (d44a476); r28 and r28b to global route (76dc8da) | r32 from empty at ef7376a equals r31 (486bf25, equal stage inputs) from synthesis to the scan stage, and differs from the clock stage on (one cell mirrored otherwise); r32b continues r32 at 3c4d8ad |
 
 ## Closed and open
 
@@ -130,7 +140,15 @@ Closed in release 2.1:
   cycle p at the head by p+2 in random traffic).
 * **Temporary files**: every tool run of the flow writes them in an emptied folder of its own under
   `build/`, so that no file left by another build reaches the views.
-* **Hold at FF after the new layout**: run r31 ended at -0.9 ps on an SRAM data input; the ECO's delay cells (`flow/eco_hold.tcl`) took it to +12.9 ps, and sign-off of run r31b reads +6.3 ps at FF (a spare flop's scan-in pin), over the 4 ps margin.
+* **Hold at FF after the new layout**: runs r31 and r32 ended their swaps at -0.9 ps on an SRAM data
+  input; the ECO's delay cells (`flow/eco_hold.tcl`) take every end under the 6 ps margin over it, spare
+  flops' pins included (five cells in run r32b), and sign-off of run r32b reads +6.0 ps at FF
+  (`u_txb0` wd_in[47]), over the 4 ps margin.
+* **Wires that the ECO moves**: in runs r31b and r32b, `scripts/def_diff.py` between the recovered and
+  the ECO database finds changed wires only on the nets that the delay cells cut and on their new nets
+  (four and ten nets); every other net's wires are equal (`runs/eco_wires_2.1.txt`).
+* **Power at rest of release 2.1**: 7.500 mW in run r32b, 27.8% of release 1.4's 26.978 mW (target 40%,
+  10.791 mW), from `make power-report` in the same command as the sign-off (`runs/power_2.1.txt`).
 
 Closed in release 2.0:
 
@@ -156,20 +174,27 @@ Closed in release 2.0:
 
 Open:
 
-* **Power at rest of release 2.1** is not measured: `make power-report` on run r31b's database had not
-  finished when the release was recorded. Release 2.0's 7.550 mW (run r30) is the last measured figure.
-* **Release 2.1 from an empty `build/` in one command**: run r31 built every stage of 486bf25 from
-  empty, but its ECO, final stage and views were made again at f2f8e63 on that build (run r31b), and the
-  sign-off of fe6a5d1 ran on it, with the project's checks beside it rather than after it. No twin
-  build compares release 2.1's stages.
+* **Mirroring does not repeat at 8 threads**: from equal unmirrored databases, the clock stage's
+  `optimize_mirroring` mirrored 23,548 cells in run r31 and 23,549 in run r32 (one NOR2 flipped), and
+  the two layouts part from there (run r32's route -38.1 ps at SS against r31's -44.4, and timing models
+  up to 11 ps apart on a port arc). In trial sessions on r32's unmirrored database, 4 of 4 at 8 threads
+  gave r31's result and 3 of 3 at one thread gave r32's. The mirroring session at one thread is the
+  likely cure; it changes the clock stage and every stage after it, and was not run. Until then a build
+  of this commit from empty may not repeat run r32b's layout, and its views may differ from the
+  committed ones by more than sign-off's 1%.
+* **Release 2.1 from an empty `build/` in one command at its final commit**: run r32 built the stages
+  to the recovery from empty at stage inputs that this commit keeps, and the ECO onward ran again at
+  3c4d8ad on that build (run r32b), then the sign-off and checks at 2167b86. No twin build of run r32b
+  was compared.
 * **Unit benches of release 2.1**: `descq_tb` holds a descriptor to its head by two cycles after its
   push, tighter than the output needs, so a correct change that adds a cycle of queue latency would
   fail it; the random phases of `ll_credit_tb` check the interface's bound alone, and the exact c+3
   turnaround only in its directed cases. A link layer that returns a credit in the cycle of its beat
   (d of 0) finds the count at zero and loses it; one beat per cycle then needs CREDIT_LIMIT 4.
-* **The ECO's delay cells** are placed with every other cell locked and their nets routed again; the
-  detailed route of run r31b ended with no violation, but whether it moved other nets' wires was not
-  checked, and more than two cells have not been tried.
+* **The ECO's delay cells** are placed with every other cell locked; five is the most tried (run r32b).
+  The ECO's refill changes the flavor of about 46,000 filler cells (the recovery's Vt swaps leave
+  fillers of the old flavor beside them, and the refill follows the new neighbors); sign-off's drc
+  passes on the result, and the fillers' flavor was not judged otherwise.
 * **Gates ahead of a unit's gates** (clock at rest) were not added; see the closure report, section
   Release 2.0, What limits further recovery.
 * **Proofs against release 1.4** cover the four changed units with their macro models; the top level is
@@ -178,7 +203,7 @@ Open:
 * **The global-route stage's `fix_endpoint_hold` at 12 ps** ended OpenROAD on signal 11 (run r28's
   first attempt); it stays at 2 ps, with hold repair at 12 ps in its place.
 * **Leakage at rest**: the project's report gives a larger leakage at SS than sign-off's
-  `leakage_power_mw` (1.605 against 1.384 mW in run r30, 1.890 against 1.686 mW on release 1.4); the
+  `leakage_power_mw` (1.600 against 1.381 mW in run r32b, 1.605 against 1.384 mW in run r30, 1.890 against 1.686 mW on release 1.4); the
   difference was not investigated.
 * **Hold margin left by the capture-side repair**: it can take a clock cell of a few dozen registers to
   LVT, which moves their clock a few ps earlier; it checks those registers' setup and hold, but the
@@ -212,7 +237,8 @@ committed.
 `RECOVER_THREADS` (8) the recovery and `ECO_THREADS` (14) the ECO. At these counts two builds of one commit gave equal databases at every
 stage on one machine, whose kernel reports `Intel(R) Xeon(R) Processor @ 2.00GHz` with fma, avx2 and
 avx512f (runs r22 and r22b of release 1.2, r24 and r24b of release 1.3; for release 2.0, r26 and r26b to
-routing, r28 and r28b to global route, and r29 and r30 at every stage);
+routing, r28 and r28b to global route, and r29 and r30 at every stage; for release 2.1, runs r31 and r32
+only up to the scan stage, since the clock stage's mirroring did not repeat at 8 threads, see Open);
 `scripts/stage_hashes.sh BUILD_A BUILD_B` compares two builds stage by stage. A clean-checkout run of
 d78c884 (release 1.2) on a machine whose kernel reports AMD EPYC (avx2 and fma, no avx512f) also
 repeated run r23: its synthesis, floorplan and placement hashes equal run r22's, its global-route and
@@ -220,5 +246,5 @@ ECO figures equal r23's, and its abstract and six timing models equal the commit
 byte; that run ended SIGNOFF PASS in 108 minutes. Builds at other thread counts were not compared,
 and the committed views equal only a build that repeats this one. `make signoff` of 3a18122 from a clean checkout and an empty `build/` took 4 h 32 min on 15 cores for
 both releases 1.3 and 1.4. For release 2.0, run r30 (`make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of
-669ff2a and an empty `build/`) took 3 h 4 min on 15 cores: the stages 115 minutes, sign-off 38 at `-j 12`, the project's checks 30, most of them in the gate-level bench. For release 2.1, run r31 (486bf25 from an empty `build/`) took 2 h 4 min to the views, and the ECO of run r31b 33 minutes with its detailed route. The run records are in
+669ff2a and an empty `build/`) took 3 h 4 min on 15 cores: the stages 115 minutes, sign-off 38 at `-j 12`, the project's checks 30, most of them in the gate-level bench. For release 2.1, run r32 (ef7376a from an empty `build/`) took 2 h 6 min to the ECO (synthesis 170 s, placement 800 s, clock 955 s, global route 1,204 s, detailed route 3,012 s, recovery 879 s); in run r32b the ECO took 28 minutes with its detailed route, the views 8, and the sign-off of 2167b86 with the project's checks after it 89 (sign-off 49 at `-j 14`, checks 40). The run records are in
 [runs/](runs/runs.csv).
