@@ -29,7 +29,7 @@ Every tool run of the flow now writes its temporary files in an emptied folder o
 temporary folder by another build can reach the views.
 
 Run r31: every stage from an empty ``build/``
---------------------------------------------
+---------------------------------------------
 
 A clean clone of 486bf25 and ``make signoff SIGNOFF_CORES=6``, with the Makefile's thread counts::
 
@@ -122,7 +122,7 @@ The power report at rest on r31b's database was started after the sign-off and d
 from empty at 486bf25.
 
 Run r32: every stage of ef7376a from an empty ``build/``
--------------------------------------------------------
+--------------------------------------------------------
 
 A clean clone of ef7376a, an empty ``build/`` and ``make signoff SIGNOFF_CORES=14
 SIGNOFF_ARGS=--record``::
