@@ -53,7 +53,7 @@ place: floorplan
 scan: place
 	@flow/stage.sh scan $(FLOW_DIR)/scan/$(DESIGN).odb "$(SCAN_INPUTS)" $(OPENROAD) flow/scan_stitch.tcl
 
-# Mirroring runs in a session of its own, where it repeats (flow/clock.tcl).
+# Mirroring runs in a session of its own at one thread, where it repeats (flow/clock.tcl).
 clock: scan
 	@flow/stage.sh clock $(FLOW_DIR)/clock/$(DESIGN).odb "$(CLOCK_INPUTS)" \
 	  bash -c '$(OPENROAD) flow/clock.tcl && $(OPENROAD) flow/clock_mirror.tcl'

@@ -167,6 +167,6 @@ check_placement -verbose
 # hand over to flow/clock_mirror.tcl
 # In this session optimize_mirroring mirrored 26,903 cells in one build and
 # 26,901 in another from the same database, and the routes parted from there
-# on. In a session of its own it repeated exactly, so it runs there.
+# on. It runs in a session of its own at one thread (flow/clock_mirror.tcl).
 global_connect
 write_db $build_dir/$stage/unmirrored.odb

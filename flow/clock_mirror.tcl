@@ -1,5 +1,9 @@
 # Cell mirroring after the clock tree
 source flow/setup.tcl
+# One thread: at 8 threads optimize_mirroring gave 23,548 mirrored cells in
+# one session and 23,549 in another from the same unmirrored database (one
+# NOR2 N against FN); in trial sessions at one thread it gave 23,549 each time.
+set_thread_count 1
 source flow/figures.tcl
 set stage clock
 
