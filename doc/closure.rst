@@ -4,7 +4,7 @@ idetx closure report
 
 idetx, the transmit integrity engine of the host port, is hardened as one flat level in ASAP7 at 1.0 GHz,
 with seven SRAM macros, 123 spare-cell groups and about 78,000 placed cells on a die of 257.094 x
-172.800 um. Release 2.1 (`Release 2.1 (run r32b)`_) mends two faults at the link-layer output on release
+172.800 um. Release 2.1 (`Release 2.1 (run r33)`_) mends two faults at the link-layer output on release
 2.0's outline and pins. Release 2.0 (`Release 2.0 (run r30)`_) folds STATUS.IDLE into the RTL and recovers power
 on release 1.4's outline and pins; its build from an empty ``build/`` in one ``make signoff``, run r30, ends SIGNOFF PASS. The sections after it keep
 the figures of release 1.3 (run r24, SIGNOFF PASS) and of release 1.4, which added STATUS.IDLE to that
@@ -12,8 +12,8 @@ layout as a metal-only change (run 23e, SIGNOFF PASS). The SRAM macros come with
 every timing path through a macro, the macro power and the IR drop are estimates, and they are marked as
 such where they appear.
 
-Release 2.1 (run r32b)
-======================
+Release 2.1 (run r33)
+=====================
 
 Release 2.1 changes two units of the link-layer output (*idetx interface*, sections Link layer and
 Requests that meet). ``idetx_ll_tx`` tests a returned credit against the count as it stood at the pins in
@@ -38,15 +38,20 @@ did in three trials), so its layout is a new one. Its ECO found five ends under 
 a spare flop's scan input, where insert_buffer refused the dont_touch spare (RSZ-3017). The ECO now
 clears the spare's flag for that insertion alone. In run r32b it placed five HB1xp67 (worst before
 -0.9 ps, after +6.0 ps at FF), and only the ten nets that they cut or drive have new wires
-(``scripts/def_diff.py``). Release 2.1's figures below are run r32b's.
+(``scripts/def_diff.py``).
 
-.. list-table:: Release 2.1 against release 2.0 (runs r30 and r32b)
+The mirroring session now runs at one thread (``flow/clock_mirror.tcl``), where it repeats and gives
+r32's result. Run r33 built that commit, 5a8c2cc, from an empty ``build/`` in one ``make signoff``:
+its ten stage hashes equal r32b's, ``rebuilt`` passes against r32b's views, and it ends SIGNOFF PASS.
+Release 2.1's figures below are run r33's, and run r32b's are the same.
+
+.. list-table:: Release 2.1 against release 2.0 (runs r30 and r33)
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
      - release 2.0 (r30)
-     - release 2.1 (r32b)
+     - release 2.1 (r33)
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS (29 passed)

@@ -181,7 +181,7 @@ transition for the clock pins, and the trees were built and signed off with each
 models of release 2.1 is 5.2 fF for ``clk`` and 3.3 fF for ``pclk`` (6.8 and 3.5 fF in release 2.0).
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin.
-Balance the clocks of the neighboring registers against that arrival. Sign-off run r32b (release 2.1)
+Balance the clocks of the neighboring registers against that arrival. Sign-off run r33 (release 2.1)
 measured it under the block's own constraints, and the timing models carry the insertion delay without
 on-chip variation as ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge):
 

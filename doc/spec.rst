@@ -1017,6 +1017,6 @@ empty folder in one ``make signoff``, ends SIGNOFF PASS.
 Release 2.1 mends two faults at the link-layer output: a credit that finds the outstanding count at the
 pins at zero is ignored also in the cycle of a beat and the cycle before it, and a descriptor whose
 partner's row is being written no longer leaves the reader's two-entry register empty for a cycle
-(*idetx interface*, sections Link layer and Requests that meet). Sign-off run r32b (run record *Release
-2.1: credit count and descriptor row copy, runs r31 to r32b*) ends SIGNOFF PASS on a layout whose stages
-to the recovery were built from an empty folder (run r32) and which the ECO's delay cells finished.
+(*idetx interface*, sections Link layer and Requests that meet). Sign-off run r33 (run record *Release
+2.1 from an empty build in one command, runs r33 and r33t*), a build from an empty folder in one ``make
+signoff``, ends SIGNOFF PASS.

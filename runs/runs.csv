@@ -79,3 +79,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,cells,area_um2,utilization_
 26h-route-r32,2026-12-30,ef7376a,route,-38.1,-193.7,-3.1,0,78015,12391,,0
 26i-eco-r32b,2026-12-30,3c4d8ad,eco,10.1,0.0,6.0,0,78020,12391,,0
 26j-signoff-r32b,2026-12-30,2167b86,final,10.1,0.0,6.0,0,78020,12391,50.9,0
+27a-groute-r33,2026-12-30,5a8c2cc,groute,-62.1,-265.8,-5.0,0,78015,12391,,
+27b-route-r33,2026-12-30,5a8c2cc,route,-38.1,-193.7,-3.1,0,78015,12391,,0
+27c-eco-r33,2026-12-30,5a8c2cc,eco,10.1,0.0,6.0,0,78020,12391,,0
+27d-signoff-r33,2026-12-30,5a8c2cc,final,10.1,0.0,6.0,0,78020,12391,50.9,0

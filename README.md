@@ -8,7 +8,7 @@ and sends it on a 256-bit link-layer port at one beat per cycle. It also carries
 across the block through two register stages. The block is SystemVerilog, hardened flat in ASAP7 at
 1.0 GHz with seven SRAM macros, on a frozen die of 257.094 x 172.800 um.
 
-![Routed layout of run r32b (release 2.1): the seven SRAMs in dark grey along the south edge, signal wires M2 to M7](runs/layout_route.png)
+![Routed layout of release 2.1 (run r32b, whose layout run r33 repeats): the seven SRAMs in dark grey along the south edge, signal wires M2 to M7](runs/layout_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings are in
@@ -23,7 +23,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 | 1.3 | 0283dee (stage inputs of c4bbae4) | spare-cell groups in the base, for later metal-only changes | `git checkout 3a18122`, then `make signoff-release-1.3` from an empty `build/` | r24, SIGNOFF PASS |
 | 1.4 | 3a18122 (change stage inputs of 1ea0fb2) | STATUS.IDLE, a drain status, as a metal-only change on the masks of 1.3 | `git checkout 3a18122`, then `make signoff-release-1.4` from an empty `build/` | 23e on r24's base, SIGNOFF PASS; again r25 on a base rebuilt from empty, SIGNOFF PASS |
 | 2.0 | 88b4132 (views of 669ff2a, stage inputs of c972a36) | STATUS.IDLE in the RTL; SRAM clock gates, a threshold-voltage plan and a recovery stage, for power | `git checkout 88b4132`, then `make signoff` from an empty `build/` | r30 (one command from empty), SIGNOFF PASS |
-| 2.1 | this commit (views of 2167b86, stage inputs of 3c4d8ad) | the credit count and the descriptor row copy mended at the link-layer output; a delay-cell step in the ECO | `make signoff` at this commit | r32b (stages to the recovery built from empty in run r32), SIGNOFF PASS |
+| 2.1 | this commit (views of 2167b86, stage inputs of 5a8c2cc) | the credit count and the descriptor row copy mended at the link-layer output; a delay-cell step in the ECO | `make signoff` at this commit from an empty `build/` | r33 (one command from empty at 5a8c2cc), SIGNOFF PASS; r32b before it, equal at every stage |
 
 Sign-off of the commits of releases 1.2 to 1.4 now ends with a `lock` failure on `tb/` alone, since
 the locked testbench is that of release 2.0 (release 1.4's testbench, folded into main). Their sign-off
@@ -42,26 +42,21 @@ Release 2.1):
 
 The unit benches `ll_credit_tb` and `descq_tb` fail on release 2.0's units and pass on release 2.1's.
 The outline, pins and abstract are release 2.0's, byte for byte; the six timing models are new. The
-flow's ECO now puts a delay cell in front of a hold end that no threshold-voltage swap can lift, and
-routes the nets it cuts again (`flow/eco_hold.tcl`); in run r32b it placed five, four on SRAM data
-inputs and one on a spare flop's scan input.
+flow's ECO puts a delay cell in front of a hold end that no threshold-voltage swap can lift, spare
+flops' pins included, and routes the nets it cuts again (`flow/eco_hold.tcl`): five cells, four on SRAM
+data inputs and one on a spare flop's scan input, and no other net's wires changed
+(`scripts/def_diff.py`, `runs/eco_wires_2.1.txt`). The clock stage's mirroring runs at one thread,
+where it repeats.
 
-Run r32 built every stage of ef7376a from a clean clone and an empty `build/` with one command,
-`make signoff SIGNOFF_CORES=14 SIGNOFF_ARGS=--record`. Its ECO stopped with RSZ-3017: one of its five
-hold ends under the 6 ps margin was a spare flop's scan input (`spare_8_flop0/SI`, +3.5 ps at FF), and
-insert_buffer refuses a pin of a dont_touch cell. The ECO now lifts the flag for that insertion alone
-(3c4d8ad). Run r32b is the same command on the same build at 3c4d8ad, where the stages to the
-recovery were up to date: the ECO placed five HB1xp67 and routed their ten nets again, and no other
-net's wires changed (`scripts/def_diff.py`, `runs/eco_wires_2.1.txt`). Its views were committed
-(2167b86), and the same command on a clean checkout of 2167b86 in that build ran the whole sign-off and
-then the project's checks. It ends **SIGNOFF PASS** (29 checks passed, `record` not applicable in a run
-that writes it), with hold at FF +6.0 ps (an SRAM data input), and the project's own checks (9 of 9), the
-floorplan and view checks, the gate-level bench (24 of 24) and the power report (7.500 mW at rest, 27.8% of release 1.4's)
-pass in the same command. The run record is [runs/26](runs/26-release-2.1.rst).
-
-Release 2.1 is therefore built from empty up to the recovery at stage inputs that this commit keeps,
-and from the ECO on at this commit. Its clock stage does not repeat exactly: run r32's mirroring moved
-one cell more than run r31's from an equal database (Open, below).
+Run r33, on a clean clone of 5a8c2cc and an empty `build/`, built every stage and the views, ran the
+whole sign-off and then the project's checks in one command, `make signoff SIGNOFF_CORES=14
+SIGNOFF_ARGS=--record`. It ends **SIGNOFF PASS** (29 checks passed, `record` not applicable in a run
+that writes it; `rebuilt` 7 of 7 against the committed views), with hold at FF +6.0 ps (an SRAM data
+input), and the project's own checks (9 of 9), the floorplan and view checks, the gate-level bench (24
+of 24) and the power report (7.500 mW at rest, 27.8% of release 1.4's) pass in the same command. Its
+ten stage hashes equal those of run r32b, which built the views committed at 2167b86, and a twin build,
+r33t, is compared with it stage by stage. The run records are [runs/26](runs/26-release-2.1.rst) (runs
+r31 to r32b) and [runs/27](runs/27-release-2.1-from-empty.rst) (r33 and r33t).
 
 ## Release 2.0
 
@@ -93,11 +88,12 @@ equal at every stage. The run records are [runs/24](runs/24-release-2.0.rst) and
 Release 2.0's targets, against release 1.4. Release 1.4's figures come from its sign-off at 3a18122
 before the lock changed (power) and from run 23e (the rest); its power at rest from the project's power
 report on run r25's final database (`runs/power_1.4_baseline.txt`). Release 2.0's figures come from run
-r30, and release 2.1's from run r32b (sign-off at 2167b86), unless the row names another run. The
+r30, and release 2.1's from run r33 (one command from empty at 5a8c2cc), unless the row names another
+run; run r32b gave every one of them too, since its ten stage hashes are r33's. The
 project's own checks are `make own-checks` (SRAM paths, spares, SLVT share, hold cells, overflow, clock,
 four-state run, scan shift), `make power-report` and `make gate-sim`.
 
-| target (specification) | limit | release 1.4 | release 2.0 (r30) | release 2.1 (r32b) |
+| target (specification) | limit | release 1.4 | release 2.0 (r30) | release 2.1 (r33) |
 | --- | --- | --- | --- | --- |
 | power at rest at SS, the project's report (macros' Liberty power, without the stated 20 mW) | at most 40% of release 1.4's, 10.791 mW | 26.978 mW | 7.550 mW (28.0%) | 7.500 mW (27.8%); `runs/power_2.1.txt` |
 | leakage, `leakage_power_mw` (sign-off goal) | at most 1.517 mW | 1.686 mW | 1.384 mW | 1.381 mW |
@@ -122,11 +118,11 @@ four-state run, scan shift), `make power-report` and `make gate-sim`.
 | SRAM paths, SS setup and FF hold, every macro pin group (own check) | 8 ps and 4 ps | not measured (no gates) | setup +11.9 ps (u_txb1 wd_in), hold +6.0 ps (u_txb0 wd_in); gate enables +43.3 ps setup (u_txb2) | setup +12.1 ps (u_txb3 wd_in), hold +6.0 ps (u_txb0 wd_in); gate enables +23.8 ps setup (u_txb1); `scripts/check_macro_paths.tcl` |
 | spare cells: share, farthest logic cell (own check) | 1 to 2%, at most 40 um | 1.57%, 38.7 um | 1.59% (123 groups), 29.7 um | 1.60% (124 groups), 38.2 um; `scripts/check_spares.tcl` |
 | SLVT share; hold cells (own checks) | at most 35%; under 8% of cell area | 0%; 2.43% | 0%; 2.40% of cell area (2,927 cells) | 0%; 2.36% of cell area (2,862 cells) |
-| global-route overflow (own check) | zero | zero | zero in the full route and both incremental ones, 19.8% usage | zero in the full route and both incremental ones, 19.57% usage (r32 groute); `scripts/check_overflow.tcl` |
+| global-route overflow (own check) | zero | zero | zero in the full route and both incremental ones, 19.8% usage | zero in the full route and both incremental ones, 19.57% usage (r33 groute); `scripts/check_overflow.tcl` |
 | scan chains (own check) | 15 on `clk` within 5%, 1 on `pclk`, each shifts | 849 to 850, 71; all 16 shift | 850 to 851 flops on `clk`, 71 on `pclk`, spares included; all 16 shift | 850 to 851 flops on `clk`, 71 on `pclk`, spares included; all 16 shift; `scripts/scan_shift.sh` |
 | no unknown control output after reset (four-state Icarus run) | none | none | none | none |
 | gate-level bench with the kit's cell models | passes | 24 of 24 | 24 of 24 runs | 24 of 24 runs; `make gate-sim` |
-| builds of one commit from empty folders | equal | equal at every stage (r24, r24b) | r30 (from empty, one command) and r29 equal at all ten stages, synthesis to final (669ff2a); r26 and r26b equal to routing (d44a476); r28 and r28b to global route (76dc8da) | r32 from empty at ef7376a equals r31 (486bf25, equal stage inputs) from synthesis to the scan stage, and differs from the clock stage on (one cell mirrored otherwise); r32b continues r32 at 3c4d8ad |
+| builds of one commit from empty folders | equal | equal at every stage (r24, r24b) | r30 (from empty, one command) and r29 equal at all ten stages, synthesis to final (669ff2a); r26 and r26b equal to routing (d44a476); r28 and r28b to global route (76dc8da) | r33 (from empty, one command, 5a8c2cc) equals r32b at all ten stages, synthesis to final, on another processor kind; twin r33t equals r33 at all ten stages, and its views and netlist byte for byte |
 
 ## Closed and open
 
@@ -142,13 +138,21 @@ Closed in release 2.1:
   `build/`, so that no file left by another build reaches the views.
 * **Hold at FF after the new layout**: runs r31 and r32 ended their swaps at -0.9 ps on an SRAM data
   input; the ECO's delay cells (`flow/eco_hold.tcl`) take every end under the 6 ps margin over it, spare
-  flops' pins included (five cells in run r32b), and sign-off of run r32b reads +6.0 ps at FF
+  flops' pins included (five cells in runs r32b and r33), and sign-off of runs r32b and r33 reads +6.0 ps at FF
   (`u_txb0` wd_in[47]), over the 4 ps margin.
 * **Wires that the ECO moves**: in runs r31b and r32b, `scripts/def_diff.py` between the recovered and
   the ECO database finds changed wires only on the nets that the delay cells cut and on their new nets
   (four and ten nets); every other net's wires are equal (`runs/eco_wires_2.1.txt`).
-* **Power at rest of release 2.1**: 7.500 mW in run r32b, 27.8% of release 1.4's 26.978 mW (target 40%,
-  10.791 mW), from `make power-report` in the same command as the sign-off (`runs/power_2.1.txt`).
+* **Power at rest of release 2.1**: 7.500 mW in runs r32b and r33, 27.8% of release 1.4's 26.978 mW
+  (target 40%, 10.791 mW), from `make power-report` in the same command as the sign-off
+  (`runs/power_2.1.txt`).
+* **Mirroring repeats**: the clock stage's `optimize_mirroring` runs at one thread
+  (`flow/clock_mirror.tcl`), where it gave 23,549 mirrored cells in three trial sessions and in runs r33
+  and r33t; at 8 threads runs r31 and r32 had mirrored 23,548 and 23,549 cells from equal databases.
+* **Release 2.1 from an empty `build/` in one command**: run r33, a clean clone of 5a8c2cc, `make
+  signoff SIGNOFF_CORES=14 SIGNOFF_ARGS=--record`: SIGNOFF PASS with `rebuilt` 7 of 7 against the
+  committed views, and the project's checks pass in the same command (1 h 54 min). Its ten stage
+  hashes equal run r32b's (`eco/base_hashes.txt`); twin run r33t equals r33 at all ten stages.
 
 Closed in release 2.0:
 
@@ -174,18 +178,6 @@ Closed in release 2.0:
 
 Open:
 
-* **Mirroring does not repeat at 8 threads**: from equal unmirrored databases, the clock stage's
-  `optimize_mirroring` mirrored 23,548 cells in run r31 and 23,549 in run r32 (one NOR2 flipped), and
-  the two layouts part from there (run r32's route -38.1 ps at SS against r31's -44.4, and timing models
-  up to 11 ps apart on a port arc). In trial sessions on r32's unmirrored database, 4 of 4 at 8 threads
-  gave r31's result and 3 of 3 at one thread gave r32's. The mirroring session at one thread is the
-  likely cure; it changes the clock stage and every stage after it, and was not run. Until then a build
-  of this commit from empty may not repeat run r32b's layout, and its views may differ from the
-  committed ones by more than sign-off's 1%.
-* **Release 2.1 from an empty `build/` in one command at its final commit**: run r32 built the stages
-  to the recovery from empty at stage inputs that this commit keeps, and the ECO onward ran again at
-  3c4d8ad on that build (run r32b), then the sign-off and checks at 2167b86. No twin build of run r32b
-  was compared.
 * **Unit benches of release 2.1**: `descq_tb` holds a descriptor to its head by two cycles after its
   push, tighter than the output needs, so a correct change that adds a cycle of queue latency would
   fail it; the random phases of `ll_credit_tb` check the interface's bound alone, and the exact c+3
@@ -203,7 +195,7 @@ Open:
 * **The global-route stage's `fix_endpoint_hold` at 12 ps** ended OpenROAD on signal 11 (run r28's
   first attempt); it stays at 2 ps, with hold repair at 12 ps in its place.
 * **Leakage at rest**: the project's report gives a larger leakage at SS than sign-off's
-  `leakage_power_mw` (1.600 against 1.381 mW in run r32b, 1.605 against 1.384 mW in run r30, 1.890 against 1.686 mW on release 1.4); the
+  `leakage_power_mw` (1.600 against 1.381 mW in runs r32b and r33, 1.605 against 1.384 mW in run r30, 1.890 against 1.686 mW on release 1.4); the
   difference was not investigated.
 * **Hold margin left by the capture-side repair**: it can take a clock cell of a few dozen registers to
   LVT, which moves their clock a few ps earlier; it checks those registers' setup and hold, but the
@@ -234,17 +226,19 @@ committed.
 | `make metal-eco ECO_CHANGE=eco/NAME.tcl` | a metal-only change on the spare cells of a built base, held to the base's stage hashes (`eco/base_hashes.txt`); `make metal-eco-fault` shows its rule check finding a planted wire |
 
 `THREADS` (8) pins the stages up to global route, `ROUTE_THREADS` (14) detailed routing,
-`RECOVER_THREADS` (8) the recovery and `ECO_THREADS` (14) the ECO. At these counts two builds of one commit gave equal databases at every
-stage on one machine, whose kernel reports `Intel(R) Xeon(R) Processor @ 2.00GHz` with fma, avx2 and
-avx512f (runs r22 and r22b of release 1.2, r24 and r24b of release 1.3; for release 2.0, r26 and r26b to
-routing, r28 and r28b to global route, and r29 and r30 at every stage; for release 2.1, runs r31 and r32
-only up to the scan stage, since the clock stage's mirroring did not repeat at 8 threads, see Open);
-`scripts/stage_hashes.sh BUILD_A BUILD_B` compares two builds stage by stage. A clean-checkout run of
-d78c884 (release 1.2) on a machine whose kernel reports AMD EPYC (avx2 and fma, no avx512f) also
-repeated run r23: its synthesis, floorplan and placement hashes equal run r22's, its global-route and
-ECO figures equal r23's, and its abstract and six timing models equal the committed views byte for
-byte; that run ended SIGNOFF PASS in 108 minutes. Builds at other thread counts were not compared,
-and the committed views equal only a build that repeats this one. `make signoff` of 3a18122 from a clean checkout and an empty `build/` took 4 h 32 min on 15 cores for
+`RECOVER_THREADS` (8) the recovery and `ECO_THREADS` (14) the ECO; the clock stage's mirroring runs at
+one thread, since at 8 threads it did not repeat (runs r31 and r32 parted there). At these counts two
+builds of one commit gave equal databases at every stage on a machine whose kernel reports
+`Intel(R) Xeon(R) Processor @ 2.00GHz` with fma, avx2 and avx512f (runs r22 and r22b of release 1.2, r24
+and r24b of release 1.3; for release 2.0, r26 and r26b to routing, r28 and r28b to global route, and r29
+and r30 at every stage), and on one whose kernel reports `AMD EPYC` with avx2 and fma and no avx512f
+(release 2.1, runs r33 and r33t). Builds across the two kinds matched as well: run r33 (AMD EPYC)
+equals run r32b (Xeon) at all ten stages, and a clean-checkout run of d78c884 (release 1.2) on an AMD
+EPYC machine repeated run r23: its synthesis, floorplan and placement hashes equal run r22's, its
+global-route and ECO figures equal r23's, and its abstract and six timing models equal the committed
+views byte for byte; that run ended SIGNOFF PASS in 108 minutes. `scripts/stage_hashes.sh BUILD_A
+BUILD_B` compares two builds stage by stage. Builds at other thread counts were not compared, and the
+committed views equal only a build that repeats this one. `make signoff` of 3a18122 from a clean checkout and an empty `build/` took 4 h 32 min on 15 cores for
 both releases 1.3 and 1.4. For release 2.0, run r30 (`make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of
-669ff2a and an empty `build/`) took 3 h 4 min on 15 cores: the stages 115 minutes, sign-off 38 at `-j 12`, the project's checks 30, most of them in the gate-level bench. For release 2.1, run r32 (ef7376a from an empty `build/`) took 2 h 6 min to the ECO (synthesis 170 s, placement 800 s, clock 955 s, global route 1,204 s, detailed route 3,012 s, recovery 879 s); in run r32b the ECO took 28 minutes with its detailed route, the views 8, and the sign-off of 2167b86 with the project's checks after it 89 (sign-off 49 at `-j 14`, checks 40). The run records are in
+669ff2a and an empty `build/`) took 3 h 4 min on 15 cores: the stages 115 minutes, sign-off 38 at `-j 12`, the project's checks 30, most of them in the gate-level bench. For release 2.1, run r32 (ef7376a from an empty `build/`) took 2 h 6 min to the ECO (synthesis 170 s, placement 800 s, clock 955 s, global route 1,204 s, detailed route 3,012 s, recovery 879 s); in run r32b the ECO took 28 minutes with its detailed route, the views 8, and the sign-off of 2167b86 with the project's checks after it 89 (sign-off 49 at `-j 14`, checks 40). Run r33 (5a8c2cc, `make signoff SIGNOFF_CORES=14` from a clean clone and an empty `build/`) took 1 h 54 min on the AMD EPYC machine's 15 cores: the stages and views 74 minutes (detailed route 1,378 s), sign-off 22 at `-j 14`, the project's checks 18. The run records are in
 [runs/](runs/runs.csv).
